@@ -1,0 +1,20 @@
+// One 256x256 single-port SRAM, no write mask; read data appears the cycle after a read
+module hou_sram_256x256 (
+  input  logic         clock,
+  input  logic         enable,
+  input  logic         write_enable,
+  input  logic [7:0]   address,
+  input  logic [255:0] write_data,
+  output logic [255:0] read_data
+);
+
+  fakeram7_256x256 macro (
+    .clk     (clock),
+    .ce_in   (enable),
+    .we_in   (write_enable),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule

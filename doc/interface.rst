@@ -218,7 +218,7 @@ high. The block gives it a free handle and writes its ray, hit and index words.
 Once all three are readable, ``trav_handle_valid`` is high for one cycle with
 ``trav_handle``. Handles come out in acceptance order, exactly one for each
 accepted object. An object accepted while a handle is free for it is reported
-at most 4 cycles after acceptance. ``trav_ready`` is low while
+at most 6 cycles after acceptance. ``trav_ready`` is low while
 no handle is free for traversal, and while the core is in reset. With free
 handles in both banks the port takes one object every cycle.
 

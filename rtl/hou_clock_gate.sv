@@ -6,7 +6,7 @@ module hou_clock_gate (
   output logic gated_clock
 );
 
-  ICGx1_ASAP7_75t_R cell (
+  ICGx1_ASAP7_75t_R gate (
     .CLK  (clock),
     .ENA  (enable),
     .SE   (test_enable),

@@ -89,7 +89,7 @@ package hou_pkg;
   localparam int PACKET_BITS = 160;
 
   // lookup queue in front of the tracker, in beats of one or two invokes
-  localparam int LOOKUP_QUEUE_DEPTH = 8;
+  localparam int LOOKUP_QUEUE_DEPTH = 10;
 
   // register map (csr_addr)
   localparam logic [3:0] CSR_HIT_BASE_LOW = 4'h0;

@@ -63,8 +63,11 @@ if [ "${1:-}" = variants ]; then
     's/^  CHECK_STATE_AT_USE: true;/  CHECK_STATE_AT_USE: false;/' || failures=$((failures + 1))
   check pipeline_hits_at_use tracker_pipeline.m "allocation of an entry hit in the same cycle" \
     's/^  CHECK_HITS_AT_USE: true;/  CHECK_HITS_AT_USE: false;/' || failures=$((failures + 1))
+  # candidates assigned by position only livelock with the plan's chooser,
+  # which leaves out the current candidates
   check pipeline_fixed_candidate tracker_pipeline.m 'liveness property "every invoke launches" violated' \
-    's/^  ANY_SURVIVING_CANDIDATE: true;/  ANY_SURVIVING_CANDIDATE: false;/' || failures=$((failures + 1))
+    's/^  ANY_SURVIVING_CANDIDATE: true;/  ANY_SURVIVING_CANDIDATE: false;/' \
+    's/^  KEEP_UNUSED_CANDIDATES: true;/  KEEP_UNUSED_CANDIDATES: false;/' || failures=$((failures + 1))
   check pipeline_lane1_alone tracker_pipeline.m "launch out of wave order" \
     's/^  LANE1_WAITS_WITH_LANE0: true;/  LANE1_WAITS_WITH_LANE0: false;/' || failures=$((failures + 1))
   check pipeline_room_before_write tracker_pipeline.m "park path held below one invoke a cycle" \

@@ -11,7 +11,7 @@ const
   -- rule switches; run.sh clears one at a time to show that each is needed
   CHECK_STATE_AT_USE: true;
   CHECK_HITS_AT_USE: true;
-  SKIP_CURRENT_CANDIDATES: true;
+  KEEP_UNUSED_CANDIDATES: true;
   ANY_SURVIVING_CANDIDATE: true;
   LANE1_WAITS_WITH_LANE0: true;
   ROOM_AFTER_WRITE: true;
@@ -62,7 +62,7 @@ var
   flush_pending: boolean;
   flush_wait: 0..2;
 
--- helpers
+-- procedures and functions
 
 procedure clear_invoke(var slot: invoke_t);
 begin
@@ -166,6 +166,8 @@ end;
 procedure clock(response: 0..ENTRIES; ready: boolean; flush_in: boolean);
 var
   next_candidate: array [entry_t] of boolean;
+  was_evictable: array [entry_t] of boolean;
+  used: boolean;
   head: invoke_t;
   head_ok: boolean;
   head_first: boolean;
@@ -197,9 +199,12 @@ var
   inv: invoke_t;
   new_direct: array [lane_t] of invoke_t;
 begin
-  -- candidate chooser, from the registered state
+  -- candidate chooser, from the registered state; with one entry in each
+  -- group, a group offers its entry while evictable, except in the cycle after
+  -- a lane took or hit it (or, under the plan's first rule, after any cycle in
+  -- which it was a candidate)
   for e: entry_t do
-    next_candidate[e] := evictable(e) & (!SKIP_CURRENT_CANDIDATES | !candidate[e]);
+    was_evictable[e] := evictable(e);
     decrement[e] := 0;
     increment[e] := 0;
   end;
@@ -394,6 +399,18 @@ begin
     endif;
     goes[1] := !waits[1];
   endif;
+
+  for e: entry_t do
+    used := (hit[0] & hit_entry[0] = e) | (hit[1] & hit_entry[1] = e);
+    for k: lane_t do
+      if goes[k] & allocate[k] & entry[k] = e then used := true; endif;
+    end;
+    if KEEP_UNUSED_CANDIDATES then
+      next_candidate[e] := was_evictable[e] & !(candidate[e] & used);
+    else
+      next_candidate[e] := was_evictable[e] & !candidate[e];
+    endif;
+  end;
 
   -- entry updates: allocations, counts, returns
   for k: lane_t do

@@ -68,7 +68,7 @@ var
   memory_version: boolean;
   flush_pending: boolean;
 
--- slot helpers
+-- procedures and functions
 
 procedure clear_invoke(var slot: invoke_t);
 begin

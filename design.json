@@ -24,23 +24,73 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.111, "target_ns": 1.111},
-    {"port": "reg_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "llama_hou_tb",
-    "files": ["tb/hou_ref_model.sv", "tb/llama_hou_tb.sv"],
-    "inc": ["tests/cases"],
+    "files": [
+      "tb/hou_ref_model.sv",
+      "tb/llama_hou_tb.sv"
+    ],
+    "inc": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=order",
+      "+test=errors",
+      "+test=flush",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=tables",
+      "+test=tracker",
+      "+test=counterexamples"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/hou_ref_model.sv",
-  "macros": ["fakeram7_256x256", "fakeregfile_128x64", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram7_256x256",
+    "fakeregfile_128x64",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_launch_rate_pct", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_launch_rate_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

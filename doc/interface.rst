@@ -421,8 +421,11 @@ Memory port
 -----------
 
 The block asks for a record that no tracker entry holds or is fetching, with
-the record's byte address and a tag. It asks at most once for a record while an
-entry for it is in use, and never has two reads with one tag outstanding. Tags
+the record's byte address and a tag. Between two flushes it asks at most once
+for a record while an entry for it is in use. A flush makes every entry
+unmatchable, so a record may be read again after a flush while its earlier read
+is still outstanding, under another tag. The block never has two reads with one
+tag outstanding. Tags
 are below the tracker size (40 entries). Returns may come in any order, at
 least one cycle after their request was taken. A return whose tag has no read
 outstanding is dropped and sets the sticky error bit of STATUS.

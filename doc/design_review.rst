@@ -1,0 +1,153 @@
+Llama-HOU design review
+=======================
+
+The plan was reviewed against the requirements before design work, by working
+concrete cases through it. Each row below is a fault that was shown with a
+failing case, the fix taken into the plan, and the test or run that covers it.
+The second group came from a later reading of the plan and the requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - DR-1
+     - Victim candidates chosen a cycle ahead named an entry that the same
+       cycle hit or allocated. A miss in the next cycle took it, so an entry in
+       use was given to a new record, its tag was requested twice, and a
+       parked invoke launched with another record's fields.
+     - high
+     - Up to four candidates, one from each group of entries; a candidate
+       counts only if the registered state of that cycle still shows it FREE
+       or HELD with count zero and no lane hits it (see R-5 for how the
+       chooser refills).
+     - Tracker assertions (allocation only of FREE or zero-count HELD
+       entries, one request per PENDING entry, counts); bench cases of two
+       back-to-back pairs to four new records after reset and of a re-hit
+       least recently used entry; the lookup pipeline model.
+   * - DR-2
+     - With ``launch_ready`` low an accepted invoke waited before its index
+       read while a RELEASE of its handle, accepted a cycle later, wrote the
+       index word, so the invoke launched as an error.
+     - high
+     - Invokes are accepted only with room after the index capture, read at a
+       fixed point, have priority over shader index reads, and take older
+       in-flight shader index writes by forwarding.
+     - Bench cases: invoke, RELEASE the next cycle with ``launch_ready`` low,
+       then launch with the original record; the same with INDEX_MODIFY.
+   * - DR-3
+     - When lane 0 waited, lane 1 went on and launched first, or the pair
+       waited for ever on candidates that lane 1's hit had used.
+     - high
+     - A missing lane takes any surviving candidate; a wait of lane 0 holds
+       lane 1 and the pair commits nothing; lane 1 may wait alone and is
+       looked up alone before the next pair.
+     - Per-wave order checker in the bench; cases with one evictable entry
+       hit by lane 1 while lane 0 misses and with no free entry; a
+       bounded-progress assertion; the lookup pipeline model.
+   * - DR-4
+     - Pairs that both park filled the two-entry staging buffer, so the lookup
+       advanced one pair every three cycles.
+     - medium
+     - The staging buffer's room is judged after the cycle's write, so double
+       parks enter at one invoke a cycle. The rates and the head-of-line
+       blocking of the park FIFO are stated in the specification.
+     - Bench workload with a set share of first-invoke misses, reporting
+       invokes accepted and launched per cycle.
+   * - DR-5
+     - NONE and ERROR invokes parked behind a miss had no entry, yet the drain
+       waited for "their" entry to be HELD, and their launch dropped another
+       invoke's count.
+     - medium
+     - The park word carries the type; an invoke without an entry drains on a
+       free slot, reads no launch fields and changes no count.
+     - Bench cases of NONE and freed-handle invokes inside a waiting wave;
+       an assertion that no count goes below zero.
+   * - DR-6
+     - A gated register group whose enable was low during reset got no clock
+       edge, so a core reset in mid-traffic left a PENDING entry and a parked
+       invoke behind, and the FIFO hung.
+     - medium
+     - Every clock gate's enable is ORed with its domain's synchronized reset.
+     - Four-state Icarus run from power-up; bench case of a core reset with
+       fetches outstanding and invokes waiting, then an invoke to the same
+       record in the first accepting cycle.
+   * - DR-7
+     - 450 fF of SRAM clock pins hung on leaf buffers after the tree was built
+       pushed those leaves 33 to 64 ps late, past the insertion cap.
+     - medium
+     - Each macro or macro stack gets its own buffer on an ungated tap,
+       balanced in the designed tree; insertion budget by tree level.
+     - Clock report after the tree over every ``clk``, ``rclk`` and ``wclk``
+       pin at SS and FF; check that no macro clock pin is behind a gate.
+   * - DR-8
+     - With the supply pins on M6 and M7 the shader core could only reach the
+       grid through its own reserved tracks, and the drop was analysed with a
+       feed that cannot be built.
+     - medium
+     - Narrow M7 straps between the reserved tracks and M8 straps as the
+       supply pins; the drop analysed with sources on the M8 pins only.
+     - The block's abstract with every supply pin reachable from above; the
+       static drop with sources on M8.
+   * - R-1
+     - The handle of a traversal object never left the block, so no shader
+       could query, invoke or release it, and after 512 objects traversal
+       stopped for good.
+     - high
+     - ``trav_handle_valid`` and ``trav_handle`` report each handle in
+       acceptance order, once the object's three words are readable.
+     - Bench: every run takes traversal handles only from the port; the full
+       table case allocates all 512 and releases them.
+   * - R-2
+     - An INDEX_MODIFY wrote the whole index word, and the object's type was
+       lost, so a MISS object then launched from the wrong table.
+     - high
+     - INDEX_MODIFY is a read-modify-write that keeps the type, and its
+       forwarded write carries only the record index and flag.
+     - Bench case: INDEX_MODIFY of a MISS object, then an invoke, which
+       fetches the miss table's record.
+   * - R-3
+     - After a burst of misses every new invoke still parked behind its wave's
+       parked invokes, so launches stayed at one a cycle for as long as
+       traffic lasted.
+     - medium
+     - While the park head can drain, a lookup that would park only for wave
+       order waits until its wave's parked count is zero.
+     - Bench case of 32 waves over 8 cold records with 100-cycle memory,
+       then the launch rate; the lookup pipeline model.
+   * - R-4
+     - Flush waited for a cycle with no lookup, which never came under
+       continuous invoke traffic, so stale records stayed in use.
+     - medium
+     - A pending flush holds off the lookup for one cycle and takes effect in
+       that cycle; the register write is acknowledged after it.
+     - Bench case of a flush under continuous invokes; the lookup pipeline
+       model.
+   * - R-5
+     - The chooser left the current candidates out of its next choice, as the
+       plan fixed for DR-1. Each group then offered its oldest and second
+       oldest entry in turn, so a miss could evict an entry that was not the
+       least recently used, and a record still in use by later traffic was
+       fetched again. The protocol model showed that the check at use alone
+       keeps ownership, with or without that rule.
+     - low
+     - Each group keeps its offer until a lane takes or hits it, and the
+       surviving candidates are ordered by age at use.
+     - The bench's tracker run, which reuses held records while misses evict;
+       the lookup pipeline model run with and without the rule.
+   * - R-6
+     - A RELEASE returned its handle to the pool after a fixed delay, while an
+       older MODIFY or INDEX_MODIFY of the handle could still wait in the
+       shader queue; traversal then reused the handle and the stale write
+       landed on the new object.
+     - high
+     - A released handle rejoins its pool only when its RELEASE leaves the
+       shader pipeline's data stage, after every older shader write.
+     - Found by a randomized test of the front end that is not kept in the
+       repository. The bench's random runs mix MODIFY, INDEX_MODIFY and
+       RELEASE of live handles with traversal reuse, but no directed case
+       yet places the stale write exactly.

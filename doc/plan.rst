@@ -1,0 +1,372 @@
+Llama-HOU plan
+==============
+
+Llama-HOU is the hit-object and deferred-invoke unit of one shader core. It
+stores up to 512 hit objects, lets shaders query, modify, construct and release
+them, and turns deferred invokes into shader launches by fetching each
+invoke's shader-table record once and sharing it between invokes. It is one
+flat block, ``llama_hou``, implemented on ASAP7 at 900 MHz at the SS corner,
+with about 50,000 placed standard cells and 11 SRAM macros. What is seen at
+the ports is specified in the interface document; this page is the design
+behind it, with its floorplan, clocking and the sizes and margins that follow.
+
+Data flow
+---------
+
+Traversal delivers one hit object a cycle. The allocator gives it a free
+handle, and the object's ray and hit words are written into the two 256x256
+macros of the handle's bank (``h[0]``) while its 64-bit index word goes into
+one of four 128x64 index macros (``h[1:0]``, address ``h[8:2]``). The handle
+is reported on ``trav_handle`` once all three words are readable.
+
+Shaders reach objects through a request pipeline that reads a word, merges the
+request's field group into it and writes it back, since the 256x256 macros
+have no write mask. The pipeline touches one bank and one index macro in any
+cycle, and the allocator places traversal objects in the other bank, so
+traversal is never slowed by shader traffic.
+
+Invokes arrive in pairs. Each invoke reads its index word at a fixed point
+after acceptance, takes any older shader index write that is still in flight
+by forwarding, and computes its record address in three stages. The refetch
+tracker looks both lanes up in one cycle against 40 entries, coalesces
+invokes to one record, and sends misses to memory with the entry number as
+tag. Invokes whose record is being fetched, and later invokes of their wave,
+wait in a park FIFO held in a 128x64 macro. Launches leave two a cycle with
+64 bits of launch fields read from two 64x64 macros, one per launch lane,
+which every return writes together.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 22 78
+
+   * - unit
+     - job
+   * - ``hou_trav_in``
+     - two-entry skid on the traversal port
+   * - ``hou_alloc``
+     - four free pools by ``h[1:0]``, allocated state, delayed return of released handles
+   * - ``hou_bank`` (2)
+     - ray and hit macros of one bank, write-data select, read capture
+   * - ``hou_index``
+     - the four index macros
+   * - ``hou_shader``
+     - the shader request pipeline and its in-order responses
+   * - ``hou_invoke``
+     - pair intake, same-macro split, index read, forwarding, lookup credits
+   * - ``hou_addr`` (2)
+     - record index and address in three stages
+   * - ``hou_tracker``
+     - lookup queue, the one-cycle lookup, entries, victim choice, memory requests and returns
+   * - ``hou_park``
+     - the park FIFO macro, its staging buffer and the parked count of each wave
+   * - ``hou_launch``
+     - launch slots, launch-field macros, packet build, output skid
+   * - ``hou_csr``, ``hou_cfg``
+     - register port in the ``reg_clk`` domain, the crossing, configuration in the core domain
+
+The wrappers ``hou_sram_256x256``, ``hou_rf_128x64``, ``hou_rf_64x64``,
+``hou_clock_gate``, ``hou_sync`` and ``hou_reset_sync`` hold every macro,
+clock gate and synchronizer cell. The two-port macros have their write masks
+tied on and both clock pins on ``core_clk``.
+
+Operation
+---------
+
+Traversal and allocation
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+An accepted object waits in the two-entry skid for one cycle at most while a
+handle is free. The allocator keeps a prefetched next handle for each of its
+four pools and picks a pool in the bank that the shader pipeline's next
+request will not use, so the object's ray and hit words go into its bank and
+its index word into its index macro in the cycle after acceptance.
+``trav_handle_valid`` follows a cycle later, when all three words are
+readable. A traversal handle counts as allocated for requests and invokes
+accepted in its report cycle and later, so an invoke of a handle that
+traversal has taken but not yet reported is an ERROR. ``trav_ready`` is low
+while the pools hold no more handles than the objects already waiting. When
+only one bank has free handles and an object waits, the shader pipeline holds
+back requests that would touch that bank. When a CONSTRUCT takes the last
+handle of a pool, traversal waits a cycle, which is why the report bound is
+6 cycles and not 4.
+
+A RELEASE returns its handle to the pool only when it leaves the shader
+pipeline's data stage, after every older shader write of that handle. A
+CONSTRUCT may take the handle from the release's decide cycle on, because its
+own writes follow the release in the same in-order pipeline.
+
+Shader pipeline
+~~~~~~~~~~~~~~~
+
+A request is decided in the cycle after acceptance (status, allocation
+change, construct handle), waits in a short queue while its bank or a modify
+of the same handle is busy, then reads its bank or index macro, merges and
+writes back, and responds five cycles after acceptance when nothing waits.
+INDEX_MODIFY reads the index word through the index read port and writes back
+the word with the explicit record index and flag, so the object type is kept.
+A shader index read that finds its index macro busy with an invoke read holds
+``invoke_ready`` low until it has read, at most three cycles.
+
+Invoke intake
+~~~~~~~~~~~~~
+
+A pair is accepted only when the front end holds credits for its beats in the
+ten-beat lookup queue, so nothing after acceptance waits. Both lanes read
+their index macros in the cycle after acceptance, except lane 1 of a pair that
+shares a macro, which reads a cycle later. Both lanes fix their allocated state
+and forwarded writes in the cycle after acceptance. Shader index writes
+accepted no later than the invoke but not yet readable are matched by handle
+over the six shader stages that can hold them and merged over the macro word
+in the capture cycle. An ERROR invoke carries a zero index word.
+
+Record address
+~~~~~~~~~~~~~~
+
+``hou_addr`` takes the bases and strides at its first stage, forms the record
+index with a hand-written adder tree, multiplies it by the 11-bit stride in
+two partial-product stages and adds the base in the third. The key is
+``base[63:5] + stride[15:5] * record_index``. The default adder mapping gave
+ripple carries 454 ps too slow, so the trees are written out.
+
+Tracker, park and launch
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A beat enters the lookup queue, or the lookup register directly when the queue
+is empty. In the lookup cycle both lanes are compared with every entry and with
+each other, hits and victims are chosen, allocations, counts, keys and states
+are written, and each invoke goes to a direct lane or the staging buffer of the
+park FIFO. The whole beat waits on a flush cycle, an occupied direct lane, lane
+0 having no victim, no staging room, or lane 0 waiting for its wave's backlog.
+Lane 1 may wait alone and is then looked up alone.
+
+The victim comes from a candidate register of one offer per group of eight
+entries. A group keeps its offer until a lane takes or hits it, and at use a
+candidate counts only if that cycle's registered state still shows it FREE, or
+HELD with count zero, and no lane hits it. Surviving candidates are ordered by
+age. A miss allocates an entry, which is picked for a memory read in the next
+cycle and raises ``mem_req_valid`` the cycle after. A return is registered,
+checked against the outstanding reads in the next cycle (a return with no read
+outstanding is dropped and raises ``return_error``), written into both
+launch-field macros, and its entry is HELD from the cycle after.
+
+In the slot cycle the park head and the direct lanes take the two launch
+slots. The park head goes first unless a direct invoke of its wave waits. A
+slot with an entry reads its lane's launch-field macro and drops the entry's
+count, and a drained park invoke drops its wave's parked count. Packets enter
+a three-beat output queue, since ``launch_ready`` only moves that queue and the
+slot is two cycles ahead of it.
+
+While the park head can drain, a lookup whose record is held but whose wave
+has parked invokes waits until the wave's parked count is zero. The backlog
+then empties, and direct launches return to two a cycle. A flush request holds
+the lookup for one cycle, in which every entry becomes unmatchable, and
+``flush_done`` follows a cycle later. A HELD entry that is unmatchable with count
+zero becomes FREE a cycle later. After a flush, a record whose read is still
+outstanding is read again under a new tag.
+
+Register port
+~~~~~~~~~~~~~
+
+``hou_csr`` answers STATUS in the ``reg_clk`` domain from synchronized status
+bits, and carries every other access to ``hou_cfg`` as a level request through
+a two-flop synchronizer, with the address and data held stable by the
+handshake. ``hou_cfg`` answers with a level acknowledge that returns through
+another synchronizer. The crossing relies on ``reg_clk`` being several times
+slower than ``core_clk``, so the core side always sees the gap between two
+requests. After a core reset ``hou_cfg`` serves nothing until it has seen the
+request low, and ``hou_csr`` retries an access while STATUS shows the core in
+reset, because a reset could change read data while the register side samples
+it. STATUS bit 1 can therefore stay set for a few ``reg_clk`` cycles after a
+reset that met an access in flight, and idle reads 0 during a core reset.
+
+Sizes and margins
+-----------------
+
+Area
+~~~~
+
+The macros take 13,045 um\ :sup:`2`:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - size (um)
+     - count
+     - area (um\ :sup:`2`)
+   * - ``fakeram7_256x256``
+     - 33.25 x 84.0
+     - 4
+     - 11,172
+   * - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - 5
+     - 1,404
+   * - ``fakeregfile_64x64``
+     - 8.36 x 28.0
+     - 2
+     - 468
+
+The plan's estimate of the standard cells was 13,000 flip-flops at
+0.36 um\ :sup:`2` and 37,000 other cells at 0.09 um\ :sup:`2`, about
+8,000 um\ :sup:`2`. At 52% utilization, with cells and macros counted over the
+core, that needs a core of (8,000 + 13,045) / 0.52 = 40,500 um\ :sup:`2`, and a
+4:3 outline of 232 x 174 um. The outline is set from the first synthesis (see
+the run records) and frozen with the RTL.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - length (um)
+     - pitch (um)
+   * - west
+     - ``trav_``
+     - 524
+     - 174
+     - 0.33
+   * - north
+     - ``shader_``, ``invoke_``, ``launch_``
+     - 697
+     - 232
+     - 0.33
+   * - east
+     - ``mem_``
+     - 335
+     - 174
+     - 0.52
+   * - southwest corner
+     - ``csr_``, clocks, resets
+     - 74
+     - about 40
+     - 0.5
+   * - south, near the southwest corner
+     - ``scan_``
+     - 17
+     - about 10
+     - 0.6
+
+Every edge has several times the pins it needs on its two pin layers, so the
+pins are placed in bit order along each interface.
+
+Timing
+~~~~~~
+
+The core clock period is 1111 ps. Setup uncertainty takes 30 ps and the 5%
+derate about 50 ps on a full-cycle path, which leaves about 1030 ps for
+clock-to-output, logic, wire and setup. An LVT gate at SS costs 20 to 40 ps with
+its wire, so a stage holds 20 to 25 gate levels. A macro read costs 218 ps of
+clock-to-output and a macro input 50 ps of setup, so a cycle that starts at a
+macro output holds about 15 gate levels.
+
+Port budgets count from the mean clock arrival at the registers, so the clock
+insertion delay is not part of them. With a 550 ps launch budget a launch
+output has about 480 ps for clock-to-output, the output buffer and the wire to
+the north edge, and a memory request output about 420 ps for the 610 ps budget,
+which is why both leave flops of drive 2 or more placed at their pins. Inputs
+go through at most a few gates before their first register.
+
+A held-record invoke takes these cycles from the accepting edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+   * - 0
+     - accepted into the intake register
+   * - 1
+     - index macro read; allocated state and forwarded shader writes resolved
+   * - 2
+     - index capture and forwarding merge
+   * - 3, 4, 5
+     - address stages
+   * - 6
+     - lookup (the lookup queue is bypassed when empty)
+   * - 7
+     - launch slot, launch-field read, entry count drop
+   * - 8
+     - fields leave the macro, packet built into the output queue
+   * - 9
+     - ``launch_valid``
+
+That is 9 cycles against the 12 allowed, and the bench measures it as
+``held_launch_cycles``.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+``core_clk`` enters at the southwest corner and must reach every sink within
+350 ps with at most 80 ps of skew. The budget is 120 ps for the trunk from the
+corner to the die centre on M6 and M7, 80 ps for the H-tree to the register
+groups, 120 ps for the clock gate and leaf buffers, and 30 ps of margin. Each
+macro, or each stack of two-port macros, has its own buffer on an ungated tap,
+sized for its 25 to 50 fF of clock pins and balanced with the register leaves.
+
+IR drop
+~~~~~~~
+
+The limit is 2.5% of the supply on each rail, measured with the sources on the
+block's M8 supply pins, which is where the shader core's grid lands. The
+block's own share of the shader core's drop is the whole 2.5%. The macros
+draw 2.5 mW each for the four 256x256 and 0.8 mW for each smaller one, 15.6 mW
+in all, on top of the standard cells' power from the workload run.
+
+Floorplan
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - contents
+   * - southwest strip
+     - register port logic, the crossing, reset synchronizers, clock root, scan ports
+   * - south band
+     - two bank pairs: ray0 (MY), channel, hit0 (R0), then ray1 (MY), channel,
+       hit1 (R0), pins facing a 14 um channel that holds the bank logic
+   * - south-east
+     - the four index macros in two stacks of two, pins facing one channel
+   * - north band, west
+     - traversal intake and allocator under the west pins, shader pipeline under the shader pins
+   * - north band, centre
+     - invoke intake, address stages, tracker
+   * - north band, east
+     - park and launch logic; the park macro and both launch-field macros in a
+       column with pins west; the memory interface between them and the east edge
+
+Macro pins are all on M4 at each macro's left edge. The read data pins of a
+256x256 macro are its lower 37 um and its address and control pins the top
+5 um, next to the north band. Signals may cross macros on M5 to M7.
+
+Clocking, scan and power
+------------------------
+
+Each clock domain has a two-flop reset synchronizer. The raw reset reaches
+nothing else, and every other flip-flop resets synchronously because ASAP7's
+scan flip-flops have no asynchronous reset. Every clock gate's enable is ORed
+with its domain's synchronized reset, so a gated group is clocked throughout
+reset.
+
+The ``core_clk`` tree is designed: a hand-placed trunk on M6 and M7 with a
+double-width, double-spacing rule from the root buffer to a branch point at
+the die centre, an H-tree to taps over each register group, then the tool's
+leaf clusters. Clock gates sit at the leaf level. ``reg_clk`` has its own small
+tree in the southwest strip.
+
+Full scan uses chains 0 to 6 on ``core_clk`` and chain 7 on ``reg_clk``,
+stitched by placement. No chain crosses clocks or ends on a synchronizer's
+first stage. In the ``shift`` mode both clock ports carry the 100 MHz shift
+clock and ``scan_en`` is 1.
+
+The grid has M1 and M2 rails, M5 and M6 straps, narrow M7 straps between the
+reserved tracks (a pair every 10.8 um, about 2% of M7), and M8 straps, which
+are the block's supply pins. M9 carries nothing. Signals use M1 to M7, and one
+M7 track in four is blocked across the block by routing obstructions. Cells
+with six or more signal pins get one site of padding on each side, set before
+every legalization.

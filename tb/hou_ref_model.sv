@@ -45,11 +45,11 @@ package hou_ref_pkg;
 
   // record contents in the memory model
   function automatic bit [63:0] mix64(bit [63:0] value);
-    bit [63:0] z;
-    z = value + 64'h9e37_79b9_7f4a_7c15;
-    z = (z ^ (z >> 30)) * 64'hbf58_476d_1ce4_e5b9;
-    z = (z ^ (z >> 27)) * 64'h94d0_49bb_1331_11eb;
-    return z ^ (z >> 31);
+    bit [63:0] mixed;
+    mixed = value + 64'h9e37_79b9_7f4a_7c15;
+    mixed = (mixed ^ (mixed >> 30)) * 64'hbf58_476d_1ce4_e5b9;
+    mixed = (mixed ^ (mixed >> 27)) * 64'h94d0_49bb_1331_11eb;
+    return mixed ^ (mixed >> 31);
   endfunction
 
   function automatic bit [255:0] record_data(bit [63:0] address, int version);
@@ -98,17 +98,9 @@ package hou_ref_pkg;
     return 32'(index_word[18:3]);
   endfunction
 
-  // bit range of a field group: word (0 ray, 1 hit), lowest bit, width
-  function automatic void group_range(bit [2:0] group, output bit hit_word, output int lsb, output int width);
-    case (group)
-      3'd0: begin hit_word = 0; lsb = 0; width = 96; end
-      3'd1: begin hit_word = 0; lsb = 96; width = 96; end
-      3'd2: begin hit_word = 0; lsb = 192; width = 64; end
-      3'd3: begin hit_word = 1; lsb = 0; width = 96; end
-      3'd4: begin hit_word = 1; lsb = 96; width = 88; end
-      default: begin hit_word = 1; lsb = 184; width = 72; end
-    endcase
-  endfunction
+  // field groups 0 to 2 are in the ray word, 3 to 5 in the hit word
+  localparam int GROUP_LSB [6] = '{0, 96, 192, 0, 96, 184};
+  localparam int GROUP_WIDTH [6] = '{96, 96, 64, 96, 88, 72};
 
   class config_generation;
     bit [63:0] hit_base;
@@ -182,7 +174,7 @@ package hou_ref_pkg;
     bit [127:0] response;
     bit [127:0] mask;
     bit construct;
-    bit [2:0] construct_type;
+    bit [1:0] construct_type;
     bit [15:0] miss_index;
     longint accept_cycle;
     int least_certain_free;
@@ -237,9 +229,7 @@ package hou_ref_pkg;
     expected_invoke waves [WAVES][$];
     int invokes_outstanding;
     int invoke_serial;
-    int launches;
     int reports;
-    int responses_seen;
 
     // configuration
     config_generation generations [$];
@@ -256,9 +246,7 @@ package hou_ref_pkg;
       printed = 0;
       cycle = 0;
       memory_version = 0;
-      launches = 0;
       reports = 0;
-      responses_seen = 0;
       reset(0);
     endfunction
 
@@ -270,7 +258,7 @@ package hou_ref_pkg;
       end
     endfunction
 
-    // core reset: every handle free, every pipeline empty, configuration zero
+    // core reset frees every handle and zeroes the configuration
     function void reset(longint at_cycle);
       config_generation zero;
       for (int handle = 0; handle < HANDLES; handle++) begin
@@ -387,7 +375,8 @@ package hou_ref_pkg;
       end
       object = traversal_pending.pop_front();
       if (object.prompt && cycle - object.accept_cycle > 4) begin
-        fail($sformatf("handle %0d reported %0d cycles after acceptance, with free handles", handle, cycle - object.accept_cycle));
+        fail($sformatf("handle %0d reported %0d cycles after acceptance, with free handles", handle,
+                       cycle - object.accept_cycle));
       end
       bind_handle(handle, object.ray, object.hit, object.accept_cycle);
       reports++;
@@ -446,7 +435,7 @@ package hou_ref_pkg;
       endcase
     endfunction
 
-    // Read of a configuration register; settles an abandoned write by what it returns.
+    // A read of a configuration register also settles an abandoned write.
     function void check_register_read(bit [2:0] address, bit [31:0] value);
       config_generation last = current();
       config_generation previous;
@@ -469,7 +458,7 @@ package hou_ref_pkg;
       end
     endfunction
 
-    // flush: the memory contents change with every flush request
+    // memory contents change with every flush request
     function void flush_requested();
       memory_version++;
     endfunction
@@ -538,28 +527,23 @@ package hou_ref_pkg;
     endfunction
 
     function bit [95:0] query_group(int handle, bit [2:0] group);
-      bit hit;
-      int lsb;
-      int width;
-      bit [95:0] bits;
-      group_range(group, hit, lsb, width);
-      bits = '0;
-      for (int position = 0; position < width; position++) begin
-        bits[position] = hit ? hit_word[handle][lsb + position] : ray_word[handle][lsb + position];
+      bit [95:0] bits = '0;
+      for (int position = 0; position < GROUP_WIDTH[group]; position++) begin
+        if (group >= 3'd3) begin
+          bits[position] = hit_word[handle][GROUP_LSB[group] + position];
+        end else begin
+          bits[position] = ray_word[handle][GROUP_LSB[group] + position];
+        end
       end
       return bits;
     endfunction
 
     function void modify_group(int handle, bit [2:0] group, bit [95:0] data);
-      bit hit;
-      int lsb;
-      int width;
-      group_range(group, hit, lsb, width);
-      for (int position = 0; position < width; position++) begin
-        if (hit) begin
-          hit_word[handle][lsb + position] = data[position];
+      for (int position = 0; position < GROUP_WIDTH[group]; position++) begin
+        if (group >= 3'd3) begin
+          hit_word[handle][GROUP_LSB[group] + position] = data[position];
         end else begin
-          ray_word[handle][lsb + position] = data[position];
+          ray_word[handle][GROUP_LSB[group] + position] = data[position];
         end
       end
     endfunction
@@ -572,7 +556,6 @@ package hou_ref_pkg;
         return;
       end
       expected = responses.pop_front();
-      responses_seen++;
       difference = (response ^ expected.response) & expected.mask;
       if (difference != '0) begin
         fail($sformatf("shader response %h, expected %h (compared bits %h)", response, expected.response, expected.mask));
@@ -700,7 +683,7 @@ package hou_ref_pkg;
       return 0;
     endfunction
 
-    // Check one launch packet; returns the invoke it matched, or null.
+    // Checks one launch packet and returns the invoke it matched, or null.
     function expected_invoke check_launch(bit [159:0] packet);
       bit [55:0] word;
       int wave;
@@ -714,7 +697,6 @@ package hou_ref_pkg;
 
       word = {packet[105:64], packet[110:106], packet[119:111]};
       wave = packet[110:106];
-      launches++;
       if (waves[wave].size() == 0) begin
         fail($sformatf("launch %h in wave %0d with no invoke outstanding", packet, wave));
         return null;
@@ -747,12 +729,14 @@ package hou_ref_pkg;
         end
       end
       if (packet[121:120] != kind) begin
-        fail($sformatf("handle %0d wave %0d launched with type %0d, expected %0d", packet[119:111], wave, packet[121:120], kind));
+        fail($sformatf("handle %0d wave %0d launched with type %0d, expected %0d", packet[119:111], wave,
+                       packet[121:120], kind));
         return expected;
       end
       if (kind == KIND_NONE || kind == KIND_ERROR) begin
         if (packet[63:0] != '0 || packet[159:122] != '0) begin
-          fail($sformatf("type %0d packet of handle %0d carries fields %h line %h", kind, packet[119:111], packet[63:0], packet[159:122]));
+          fail($sformatf("type %0d packet of handle %0d carries fields %h line %h", kind, packet[119:111],
+                         packet[63:0], packet[159:122]));
         end
         return expected;
       end
@@ -777,7 +761,7 @@ package hou_ref_pkg;
         fail($sformatf("handle %0d wave %0d launched with line %h, expected %h", packet[119:111], wave, packet[159:122],
                        addresses.size() > 0 ? addresses[0][42:5] : 38'h0));
       end else if (!fields_matched) begin
-        fail($sformatf("handle %0d wave %0d launched with fields %h, not those of a return of its record %h (versions %0d and up)",
+        fail($sformatf("handle %0d wave %0d launched with fields %h, not from a return of record %h (version %0d up)",
                        packet[119:111], wave, packet[63:0], addresses[0], expected.min_version));
       end
       return expected;

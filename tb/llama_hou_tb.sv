@@ -154,7 +154,7 @@ module llama_hou_tb;
       if (limit == 0) begin
         return 0;
       end
-      return int'(random64() >> 32) % limit;
+      return 32'(random64() >> 32) % limit;
     endfunction
 
     function bit chance(int percent);
@@ -174,7 +174,7 @@ module llama_hou_tb;
     longint reg_reset_rise;
     longint cycle_limit;
 
-    // A reset pin acts within four edges; transfers before that are neither checked nor modelled.
+    // A reset pin acts within four edges. Transfers before that are neither checked nor modelled.
     localparam int RESET_ACTS = 4;
 
     function bit core_suspended();
@@ -195,13 +195,13 @@ module llama_hou_tb;
 
     // scripted stimulus
     typedef struct packed {
-      bit careful;
+      bit free_handle;
       bit joint;
       bit [127:0] request;
     } shader_item;
 
     typedef struct packed {
-      bit careful;
+      bit free_handle;
       bit joint;
       bit [1:0] valid;
       bit [55:0] word1;
@@ -215,13 +215,13 @@ module llama_hou_tb;
     // what each driver presents
     bit trav_presented;
     bit shader_presented;
-    bit shader_presented_careful;
+    bit shader_presented_free;
     bit invoke_presented;
-    bit invoke_presented_careful;
+    bit invoke_presented_free;
     bit trav_taken;
     bit shader_taken;
     bit invoke_taken;
-    longint careful_cycle;
+    longint free_handle_cycle;
 
     // traffic knobs
     bit trav_auto;
@@ -266,7 +266,7 @@ module llama_hou_tb;
     bit quiet_request;
     longint allocation_busy_cycle;
 
-    // record pools: hit records hit_pool_base + n, miss records miss_pool_base + n
+    // record pools, from hit_pool_base and miss_pool_base upwards
     int hit_pool_size;
     int miss_pool_size;
     int hit_pool_base;
@@ -300,6 +300,8 @@ module llama_hou_tb;
     longint invokes_accepted;
     longint launches_taken;
     longint last_busy_cycle;
+
+    // expected unexpected-return bit of STATUS, 2 while unknown
     int sticky_expected;
     longint sticky_changed;
 
@@ -322,7 +324,6 @@ module llama_hou_tb;
     longint window_last_launch;
     int window_launches;
     int window_reads;
-    bit window_ready_dropped;
     int latency_samples;
     int latency_worst;
     bit latency_watch;
@@ -333,7 +334,6 @@ module llama_hou_tb;
       return model.memory_version;
     endfunction
 
-    //--------------------------------------------------------------------------
     // object and request builders
 
     function bit [255:0] random_word();
@@ -398,7 +398,8 @@ module llama_hou_tb;
       return word;
     endfunction
 
-    function bit [127:0] shader_request(bit [2:0] operation, bit [2:0] group, int handle, bit [1:0] construct_type, bit [95:0] data);
+    function bit [127:0] shader_request(bit [2:0] operation, bit [2:0] group, int handle, bit [1:0] construct_type,
+                                        bit [95:0] data);
       bit [127:0] request;
       request[2:0] = operation;
       request[5:3] = group;
@@ -409,7 +410,6 @@ module llama_hou_tb;
       return request;
     endfunction
 
-    //--------------------------------------------------------------------------
     // handle choice for generated traffic
 
     localparam int PICK_ANY = 0;
@@ -482,15 +482,15 @@ module llama_hou_tb;
 
     // Free-handle requests need a cycle with no allocation anywhere in flight.
     function bit free_ops_allowed();
-      return quiet_request && model.allocation_in_flight() == 0 && cycle > allocation_busy_cycle + 8 && !trav_presented;
+      return quiet_request && free_handle_window();
     endfunction
 
-    function bit careful_pending();
-      return (shader_presented && shader_presented_careful) || (invoke_presented && invoke_presented_careful)
-        || (shader_script.size() > 0 && shader_script[0].careful) || (invoke_script.size() > 0 && invoke_script[0].careful);
+    function bit free_handle_pending();
+      return (shader_presented && shader_presented_free) || (invoke_presented && invoke_presented_free)
+        || (shader_script.size() > 0 && shader_script[0].free_handle)
+        || (invoke_script.size() > 0 && invoke_script[0].free_handle);
     endfunction
 
-    //--------------------------------------------------------------------------
     // drivers, at the falling edge
 
     task drive_traversal();
@@ -501,7 +501,7 @@ module llama_hou_tb;
       if (trav_presented) begin
         return;
       end
-      allowed = !careful_pending() && cycle > careful_cycle + 8 && !quiet_request;
+      allowed = !free_handle_pending() && cycle > free_handle_cycle + 8 && !quiet_request;
       if (trav_script.size() > 0 && allowed) begin
         trav_data = trav_script.pop_front();
         trav_presented = 1;
@@ -528,12 +528,11 @@ module llama_hou_tb;
 
     localparam bit [2:0] FREE_HANDLE_OPERATIONS [5] = '{OP_QUERY, OP_MODIFY, OP_RELEASE, OP_INDEX_QUERY, OP_INDEX_MODIFY};
 
-    function bit [127:0] generated_request(output bit careful);
+    function bit [127:0] generated_request(output bit free_handle);
       int total;
       int roll;
       int handle;
-      bit [2:0] group;
-      careful = 0;
+      free_handle = 0;
       total = shader_mix_query + shader_mix_modify + shader_mix_index_query + shader_mix_index_modify + shader_mix_release
             + shader_mix_construct + shader_mix_bad + shader_mix_free;
       roll = random_below(total);
@@ -541,8 +540,9 @@ module llama_hou_tb;
       // free-handle requests only in a quiet window
       if (roll >= total - shader_mix_free) begin
         if (free_ops_allowed() && pick_handle(PICK_FREE, -1, handle)) begin
-          careful = 1;
-          return shader_request(FREE_HANDLE_OPERATIONS[random_below(5)], 3'(random_below(5)), handle, 2'd0, {random64(), random64()});
+          free_handle = 1;
+          return shader_request(FREE_HANDLE_OPERATIONS[random_below(5)], 3'(random_below(5)), handle, 2'd0,
+                                {random64(), random64()});
         end
         roll = 0;
       end
@@ -551,15 +551,18 @@ module llama_hou_tb;
       if (roll >= total - shader_mix_free - shader_mix_bad) begin
         handle = random_below(HANDLES);
         case (random_below(4))
-          0: return shader_request(3'(6 + random_below(2)), 3'(random_below(8)), handle, 2'(random_below(4)), {random64(), random64()});
+          0: return shader_request(3'(6 + random_below(2)), 3'(random_below(8)), handle, 2'(random_below(4)),
+                                   {random64(), random64()});
           1: return shader_request(3'(random_below(2)), 3'(6 + random_below(2)), handle, 2'd0, {random64(), random64()});
           2: return shader_request(OP_MODIFY, 3'd5, handle, 2'd0, {random64(), random64()});
-          default: return shader_request(OP_CONSTRUCT, 3'(random_below(8)), handle, chance(50) ? 2'd1 : 2'd3, {random64(), random64()});
+          default: return shader_request(OP_CONSTRUCT, 3'(random_below(8)), handle, chance(50) ? 2'd1 : 2'd3,
+                                         {random64(), random64()});
         endcase
       end
 
       if (roll < shader_mix_construct) begin
-        if (!careful_pending() && !quiet_request && model.allocated_count + model.allocation_in_flight() < trav_cap) begin
+        if (!free_handle_pending() && !quiet_request
+            && model.allocated_count + model.allocation_in_flight() < trav_cap) begin
           return shader_request(OP_CONSTRUCT, 3'(random_below(8)), random_below(HANDLES), chance(50) ? KIND_MISS : KIND_NONE,
                                 {random64(), 16'(miss_pool_base + random_below(miss_pool_size))});
         end
@@ -601,17 +604,17 @@ module llama_hou_tb;
       end
       if (!shader_presented && shader_script.size() > 0) begin
         shader_item item = shader_script[0];
-        if (!item.joint && (!item.careful || free_handle_window())) begin
+        if (!item.joint && (!item.free_handle || free_handle_window())) begin
           void'(shader_script.pop_front());
           shader_req_data = item.request;
           shader_presented = 1;
-          shader_presented_careful = item.careful;
+          shader_presented_free = item.free_handle;
         end
       end else if (!shader_presented && shader_auto && chance(shader_rate)) begin
-        bit careful;
-        shader_req_data = generated_request(careful);
+        bit free_handle;
+        shader_req_data = generated_request(free_handle);
         shader_presented = 1;
-        shader_presented_careful = careful;
+        shader_presented_free = free_handle;
       end
       shader_req_valid = shader_presented;
       if (!shader_presented) begin
@@ -655,7 +658,7 @@ module llama_hou_tb;
         item.word1 = invoke_word(random_below(HANDLES), 0);
         item.valid = 2'b01;
       end
-      item.careful = free_lane && free_ops_allowed();
+      item.free_handle = free_lane && free_ops_allowed();
       return 1;
     endfunction
 
@@ -667,13 +670,13 @@ module llama_hou_tb;
         void'(invoke_script.pop_front());
       end else if (!invoke_presented && invoke_script.size() > 0) begin
         invoke_item item = invoke_script[0];
-        if (!item.joint && (!item.careful || free_handle_window())) begin
+        if (!item.joint && (!item.free_handle || free_handle_window())) begin
           void'(invoke_script.pop_front());
           invoke_data0 = item.word0;
           invoke_data1 = item.word1;
           invoke_valid = item.valid;
           invoke_presented = 1;
-          invoke_presented_careful = item.careful;
+          invoke_presented_free = item.free_handle;
         end
       end else if (!invoke_presented && invoke_auto && chance(invoke_rate)) begin
         invoke_item item;
@@ -682,7 +685,7 @@ module llama_hou_tb;
           invoke_data1 = item.word1;
           invoke_valid = item.valid;
           invoke_presented = 1;
-          invoke_presented_careful = item.careful;
+          invoke_presented_free = item.free_handle;
         end
       end
       if (!invoke_presented) begin
@@ -746,12 +749,12 @@ module llama_hou_tb;
         invoke_item beat = invoke_script.pop_front();
         shader_req_data = request.request;
         shader_presented = 1;
-        shader_presented_careful = request.careful;
+        shader_presented_free = request.free_handle;
         invoke_data0 = beat.word0;
         invoke_data1 = beat.word1;
         invoke_valid = beat.valid;
         invoke_presented = 1;
-        invoke_presented_careful = beat.careful;
+        invoke_presented_free = beat.free_handle;
       end
     endtask
 
@@ -764,12 +767,12 @@ module llama_hou_tb;
       drive_memory();
     endtask
 
-    //--------------------------------------------------------------------------
     // monitor, just before the rising edge
 
     task check_quiet_outputs();
       if (trav_ready || shader_req_ready || invoke_ready) begin
-        model.fail($sformatf("ready during core reset: trav %0d shader %0d invoke %0d", trav_ready, shader_req_ready, invoke_ready));
+        model.fail($sformatf("ready during core reset: trav %0d shader %0d invoke %0d", trav_ready, shader_req_ready,
+                             invoke_ready));
       end
       if (trav_handle_valid || shader_rsp_valid || launch_valid != 2'b00 || mem_req_valid) begin
         model.fail($sformatf("valid during core reset: handle %0d response %0d launch %b memory %0d", trav_handle_valid,
@@ -790,7 +793,8 @@ module llama_hou_tb;
           model.fail($sformatf("memory read with tag %0d while a read with that tag is outstanding", mem_req_tag));
         end
         if (reads[position].address == mem_req_addr && !reads[position].flushed_since) begin
-          model.fail($sformatf("second read of record %h while the read with tag %0d is outstanding", mem_req_addr, reads[position].tag));
+          model.fail($sformatf("second read of record %h while the read with tag %0d is outstanding", mem_req_addr,
+                               reads[position].tag));
         end
       end
       if (!model.address_wanted(mem_req_addr)) begin
@@ -932,8 +936,8 @@ module llama_hou_tb;
       if (shader_taken) begin
         model.accept_shader(shader_req_data);
         shader_accepted++;
-        if (shader_presented_careful) begin
-          careful_cycle = cycle;
+        if (shader_presented_free) begin
+          free_handle_cycle = cycle;
         end
       end
       if (invoke_taken) begin
@@ -945,8 +949,8 @@ module llama_hou_tb;
           model.accept_invoke(invoke_data1);
           invokes_accepted++;
         end
-        if (invoke_presented_careful) begin
-          careful_cycle = cycle;
+        if (invoke_presented_free) begin
+          free_handle_cycle = cycle;
         end
       end
       previous_same_macro_pair = invoke_taken && invoke_valid == 2'b11 && invoke_data0[1:0] == invoke_data1[1:0];
@@ -968,10 +972,6 @@ module llama_hou_tb;
       if (!model.idle() || reads.size() > 0 || trav_taken || shader_taken || invoke_taken || launch_valid != 2'b00
           || mem_req_valid || trav_handle_valid || shader_rsp_valid) begin
         last_busy_cycle = cycle;
-      end
-      if (window_end_serial > window_first_serial && model.invoke_serial < window_end_serial
-          && model.invoke_serial > window_first_serial && !invoke_ready) begin
-        window_ready_dropped = 1;
       end
 
       previous_launch_valid = launch_valid;
@@ -1033,7 +1033,6 @@ module llama_hou_tb;
       sticky_changed = cycle;
     endtask
 
-    //--------------------------------------------------------------------------
     // register port, on reg_clk
 
     bit previous_csr_ack;
@@ -1063,7 +1062,7 @@ module llama_hou_tb;
       previous_csr_rdata = csr_rdata;
     endtask
 
-    // One four-phase access. Returns 0 if a register reset cut it off.
+    // One four-phase access, left incomplete if a register reset cuts it off
     task csr_access(input bit write, input bit [2:0] address, input bit [31:0] data, output bit [31:0] read_data,
                               output bit completed);
       longint start_cycle;
@@ -1181,7 +1180,7 @@ module llama_hou_tb;
       end
     endtask
 
-    // STATUS: idle and sticky are judged only where their value is settled
+    // STATUS bits are judged only where their value is settled
     task csr_check_status();
       bit [31:0] value;
       bit completed;
@@ -1243,7 +1242,6 @@ module llama_hou_tb;
       csr_write_register(REG_FLUSH, random64() [31:0]);
     endtask
 
-    //--------------------------------------------------------------------------
     // resets
 
     task core_reset_pin(bit level);
@@ -1276,8 +1274,7 @@ module llama_hou_tb;
       wait_cycles(12);
     endtask
 
-    //--------------------------------------------------------------------------
-    // sequencing helpers for the cases
+    // sequencing tasks for the cases
 
     task wait_cycles(int count);
       repeat (count) @(sampled);
@@ -1310,7 +1307,6 @@ module llama_hou_tb;
 
     // Push objects and collect their handles in order.
     task make_objects(int count, int pool_kind, ref int handles [$]);
-      int first = reported_handles.size();
       handles.delete();
       for (int number = 0; number < count; number++) begin
         case (pool_kind)
@@ -1342,17 +1338,17 @@ module llama_hou_tb;
       trav_script.push_back(object);
     endtask
 
-    task push_shader(bit [127:0] request, bit careful = 0, bit joint = 0);
+    task push_shader(bit [127:0] request, bit free_handle = 0, bit joint = 0);
       shader_item item;
-      item.careful = careful;
+      item.free_handle = free_handle;
       item.joint = joint;
       item.request = request;
       shader_script.push_back(item);
     endtask
 
-    task push_invoke(bit [1:0] valid, bit [55:0] word0, bit [55:0] word1, bit careful = 0, bit joint = 0);
+    task push_invoke(bit [1:0] valid, bit [55:0] word0, bit [55:0] word1, bit free_handle = 0, bit joint = 0);
       invoke_item item;
-      item.careful = careful;
+      item.free_handle = free_handle;
       item.joint = joint;
       item.valid = valid;
       item.word0 = word0;
@@ -1365,12 +1361,12 @@ module llama_hou_tb;
       push_invoke(2'b00, '0, '0);
     endtask
 
-    task push_single(int handle, int wave, bit careful = 0);
-      push_invoke(2'b01, invoke_word(handle, wave), invoke_word(random_below(HANDLES), 0), careful);
+    task push_single(int handle, int wave, bit free_handle = 0);
+      push_invoke(2'b01, invoke_word(handle, wave), invoke_word(random_below(HANDLES), 0), free_handle);
     endtask
 
-    task push_pair(int handle0, int wave0, int handle1, int wave1, bit careful = 0);
-      push_invoke(2'b11, invoke_word(handle0, wave0), invoke_word(handle1, wave1), careful);
+    task push_pair(int handle0, int wave0, int handle1, int wave1, bit free_handle = 0);
+      push_invoke(2'b11, invoke_word(handle0, wave0), invoke_word(handle1, wave1), free_handle);
     endtask
 
     task wait_shader_done();
@@ -1487,7 +1483,7 @@ module llama_hou_tb;
       wait_cycles(RELEASE_SETTLE_CYCLES);
     endtask
 
-    // Warm records: invoke each handle once; a record whose invoke has just launched is held.
+    // Invokes each handle once. A record whose invoke has just launched is held.
     task touch_handles(ref int handles [$], input int wave);
       foreach (handles[position]) begin
         push_single(handles[position], wave);
@@ -1555,7 +1551,6 @@ module llama_hou_tb;
       window_reads = 0;
       window_first_launch = 0;
       window_last_launch = 0;
-      window_ready_dropped = 0;
     endtask
 
     task close_window();
@@ -1569,7 +1564,6 @@ module llama_hou_tb;
       return int'((100 * longint'(window_launches)) / (window_last_launch - window_first_launch + 1));
     endfunction
 
-    //--------------------------------------------------------------------------
     // cases
 
     `include "workload.svh"
@@ -1582,7 +1576,6 @@ module llama_hou_tb;
     `include "tracker.svh"
     `include "counterexamples.svh"
 
-    //--------------------------------------------------------------------------
     // end of run
 
     task finish_run();
@@ -1622,7 +1615,7 @@ module llama_hou_tb;
       reg_reset_fall = 1;
       reg_reset_rise = 1 << 40;
       cycle_limit = 40000;
-      careful_cycle = -100;
+      free_handle_cycle = -100;
       allocation_busy_cycle = 0;
       last_busy_cycle = 0;
       sticky_expected = 0;
@@ -1631,9 +1624,9 @@ module llama_hou_tb;
       flush_in_progress = 0;
       trav_presented = 0;
       shader_presented = 0;
-      shader_presented_careful = 0;
+      shader_presented_free = 0;
       invoke_presented = 0;
-      invoke_presented_careful = 0;
+      invoke_presented_free = 0;
       trav_taken = 0;
       shader_taken = 0;
       invoke_taken = 0;
@@ -1668,7 +1661,6 @@ module llama_hou_tb;
       window_reads = 0;
       window_first_launch = 0;
       window_last_launch = 0;
-      window_ready_dropped = 0;
       latency_samples = 0;
       latency_worst = 0;
       latency_watch = 0;
@@ -1758,6 +1750,13 @@ module llama_hou_tb;
     drive_core_ports();
     drive_register_ports();
     bench.run();
+  end
+
+  // a second watchdog, on simulated time
+  initial begin
+    #(100us);
+    bench.model.fail("watchdog: run still going after 100 us");
+    bench.finish_run();
   end
 
   // Inputs change shortly after each falling edge, once the sequence has acted on that edge, and ports are

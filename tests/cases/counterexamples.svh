@@ -158,8 +158,6 @@ task lane1_behind_lane0(bit error_lane);
   int made [$];
   int target;
   int partner;
-  int blocked;
-  int waited;
 
   // the first pair after a reset, with a zero configuration
   core_reset_pulse();

@@ -33,19 +33,24 @@ task constructs(ref int made [$]);
   end
 endtask
 
-task malformed_requests(int allocated_handle, int free_handle);
-  int handles [2] = '{allocated_handle, free_handle};
+task malformed_requests(int allocated, int unallocated);
+  int handles [2] = '{allocated, unallocated};
   foreach (handles[position]) begin
-    bit careful = position == 1;
-    push_shader(shader_request(3'd6, 3'(random_below(8)), handles[position], 2'(random_below(4)), {random64(), random64()}), careful);
-    push_shader(shader_request(3'd7, 3'(random_below(8)), handles[position], 2'(random_below(4)), {random64(), random64()}), careful);
-    push_shader(shader_request(OP_QUERY, 3'd6, handles[position], 2'd0, {random64(), random64()}), careful);
-    push_shader(shader_request(OP_QUERY, 3'd7, handles[position], 2'd0, {random64(), random64()}), careful);
-    push_shader(shader_request(OP_MODIFY, 3'd6, handles[position], 2'd0, {random64(), random64()}), careful);
-    push_shader(shader_request(OP_MODIFY, 3'd7, handles[position], 2'd0, {random64(), random64()}), careful);
-    push_shader(shader_request(OP_MODIFY, 3'd5, handles[position], 2'd0, {random64(), random64()}), careful);
-    push_shader(shader_request(OP_CONSTRUCT, 3'(random_below(8)), handles[position], 2'd1, {random64(), random64()}), careful);
-    push_shader(shader_request(OP_CONSTRUCT, 3'(random_below(8)), handles[position], 2'd3, {random64(), random64()}), careful);
+    bit free_handle = position == 1;
+    int handle = handles[position];
+    bit [127:0] requests [9];
+    requests[0] = shader_request(3'd6, 3'(random_below(8)), handle, 2'(random_below(4)), {random64(), random64()});
+    requests[1] = shader_request(3'd7, 3'(random_below(8)), handle, 2'(random_below(4)), {random64(), random64()});
+    requests[2] = shader_request(OP_QUERY, 3'd6, handle, 2'd0, {random64(), random64()});
+    requests[3] = shader_request(OP_QUERY, 3'd7, handle, 2'd0, {random64(), random64()});
+    requests[4] = shader_request(OP_MODIFY, 3'd6, handle, 2'd0, {random64(), random64()});
+    requests[5] = shader_request(OP_MODIFY, 3'd7, handle, 2'd0, {random64(), random64()});
+    requests[6] = shader_request(OP_MODIFY, 3'd5, handle, 2'd0, {random64(), random64()});
+    requests[7] = shader_request(OP_CONSTRUCT, 3'(random_below(8)), handle, 2'd1, {random64(), random64()});
+    requests[8] = shader_request(OP_CONSTRUCT, 3'(random_below(8)), handle, 2'd3, {random64(), random64()});
+    foreach (requests[number]) begin
+      push_shader(requests[number], free_handle);
+    end
   end
   expect_statuses(18, STATUS_BAD_REQUEST, "malformed requests");
 endtask
@@ -80,7 +85,7 @@ task index_modify_and_invoke(int handle, int wave);
   wait_shader_done();
 endtask
 
-// DR-2: a release or INDEX_MODIFY one cycle after an invoke waiting on launch_ready
+// a release or INDEX_MODIFY one cycle after an invoke waiting on launch_ready (DR-2)
 task change_after_invoke(int handle, int wave, bit index_modify);
   longint invoke_cycle;
   launch_ready_rate = 0;
@@ -135,7 +140,8 @@ task same_record_pair(bit same_wave);
   push_pair(handles[0], 12, handles[1], same_wave ? 12 : 13);
   wait_launched(500);
   if (!reads_of_line.exists(address) || reads_of_line[address] != 1) begin
-    model.fail($sformatf("two invokes of one record in one cycle gave %0d reads", reads_of_line.exists(address) ? reads_of_line[address] : 0));
+    model.fail($sformatf("two invokes of one record in one cycle gave %0d reads",
+                         reads_of_line.exists(address) ? reads_of_line[address] : 0));
   end
 endtask
 

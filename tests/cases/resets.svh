@@ -74,7 +74,7 @@ task core_reset_in_traffic(bit [63:0] first_object_record);
   wait_background();
 endtask
 
-// DR-6: an invoke of the record that was fetching before the reset must launch
+// an invoke of the record that was fetching before the reset must launch (DR-6)
 task invoke_same_record_after_reset(int count);
   int handles [$];
   int waited = 0;
@@ -103,7 +103,7 @@ task test_core_reset();
 
   cycle_limit = 12000;
 
-  // zero configuration: every record is at address 0
+  // with the zero configuration every record is at address 0
   push_object(hit_object(3));
   push_object(hit_object(9));
   push_object(miss_object(16'd4));
@@ -148,6 +148,30 @@ task test_core_reset();
   core_reset_in_traffic(hit_pool_base);
   invoke_same_record_after_reset(reads_total);
   check_all_registers();
+
+  // a register read in flight when a core reset starts returns the old or the reset value
+  for (int offset = 0; offset < 3; offset++) begin
+    bit [31:0] old_value = model.current().hit_stride[31:0];
+    bit [31:0] value;
+    bit completed;
+    fork
+      begin
+        repeat (offset) @(register_sampled);
+        csr_access(0, REG_HIT_STRIDE, '0, value, completed);
+      end
+      begin
+        repeat (2 - offset) @(register_sampled);
+        core_reset_pin(0);
+        wait_cycles(30);
+        core_reset_pin(1);
+      end
+    join
+    if (completed && value != '0 && value != old_value) begin
+      model.fail($sformatf("read across a core reset returned %h, neither %h nor zero", value, old_value));
+    end
+    wait_cycles(20);
+    csr_write_register(REG_HIT_STRIDE, random64() [31:0]);
+  end
 
   // normal service afterwards
   csr_write_register(REG_STATUS, 32'h4);
@@ -198,6 +222,14 @@ task test_reg_reset();
   register_reset_during(1, REG_MISS_BASE_HIGH, 1);
   register_reset_during(1, REG_FLUSH, 1);
   register_reset_during(0, REG_STATUS, 1);
+
+  // a register reset while a flush waits behind lookups held up by launch_ready
+  launch_ready_rate = 0;
+  wait_cycles(60);
+  register_reset_during(1, REG_FLUSH, 3);
+  wait_cycles(20);
+  register_reset_during(1, REG_FLUSH, 4);
+  launch_ready_rate = 70;
 
   // reset with no access in flight, then a write in the first cycle after
   reg_reset_pin(0);

@@ -1,4 +1,4 @@
-// Full tables: every handle, every tracker entry, more records than entries, a long park backlog
+// Full tables with every handle, every tracker entry, more records than entries and a long park backlog
 
 task every_handle(ref int handles [$]);
   int sorted [$];
@@ -45,6 +45,22 @@ task every_handle(ref int handles [$]);
     model.fail($sformatf("CONSTRUCT with only handle %0d free gave %h", freed, response_log[$]));
   end
 
+  // Only pool 0 has free handles, and constructs take them from under traversal objects waiting in the port.
+  for (int number = 0; number < 16; number++) begin
+    push_shader(shader_request(OP_RELEASE, 3'd0, sorted[number * 32], 2'd0, '0));
+  end
+  wait_shader_done();
+  wait_cycles(RELEASE_SETTLE_CYCLES + 8);
+  for (int number = 0; number < 12; number++) begin
+    push_object(pool_object(0));
+  end
+  for (int number = 0; number < 4; number++) begin
+    push_shader(shader_request(OP_QUERY, 3'd3, sorted[number * 32 + 2], 2'd0, '0));
+    push_shader(shader_request(OP_CONSTRUCT, 3'd0, 0, KIND_NONE, '0));
+  end
+  wait_objects(12, reuse);
+  wait_shader_done();
+
   // release and reuse
   for (int number = 0; number < 64; number++) begin
     push_shader(shader_request(OP_RELEASE, 3'(random_below(8)), handles[number * 7 + 3], 2'd0, '0));
@@ -61,7 +77,7 @@ task every_handle(ref int handles [$]);
   end
 endtask
 
-// all entries fetching, then one more record; nothing more may be read
+// every entry fetching and one more record, which must not be read yet
 task every_entry();
   int busy [$];
   int extra [$];

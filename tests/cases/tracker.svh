@@ -1,6 +1,6 @@
 // Tracker allocation cases and the back-pressure case after a miss burst
 
-// DR-1: two back-to-back pairs to four new records on a cold tracker
+// two back-to-back pairs to four new records on a cold tracker (DR-1)
 task four_new_records(bit same_wave);
   int fresh [$];
   make_cold_records(4, fresh);
@@ -19,7 +19,7 @@ task four_new_records(bit same_wave);
   end
 endtask
 
-// DR-1: an entry with count zero is hit by a parked invoke, and two misses come the next cycle
+// an entry with count zero is hit by a parked invoke, and two misses come the next cycle (DR-1)
 task stale_victim();
   int warm [$];
   int blocker [$];
@@ -63,7 +63,7 @@ task stale_victim();
   wait_launched(1000);
 endtask
 
-// 32 waves in rotation over 8 cold records with a 100-cycle memory; pairs from different index macros
+// 32 waves in rotation over 8 cold records with a 100-cycle memory, in pairs from different index macros
 task miss_burst(int beats, int first_record);
   int handles [$];
   int by_record [8][$];

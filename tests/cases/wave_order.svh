@@ -1,4 +1,4 @@
-// Per-wave order with hits, misses, NONE and ERROR invokes; wave order and progress cases
+// Per-wave order with hits, misses, NONE and ERROR invokes, and the cases of wave order and progress
 
 // cold objects whose records differ from each other and from every warm line
 task make_cold_records(int count, ref int handles [$]);
@@ -39,7 +39,7 @@ function int free_handle_of(int macro);
   return handle;
 endfunction
 
-// DR-3: lane 0 misses while lane 1 hits the only evictable entry
+// lane 0 misses while lane 1 hits the only evictable entry (DR-3)
 task one_evictable_entry(bit same_wave);
   int keep [$];
   int busy [$];
@@ -78,7 +78,7 @@ task one_evictable_entry(bit same_wave);
   wait_launched(1500);
 endtask
 
-// DR-3: a pair and a single that all miss while every entry is fetching
+// a pair and a single that all miss while every entry is fetching (DR-3)
 task no_free_entry();
   int busy [$];
   int fresh [$];
@@ -98,8 +98,8 @@ task no_free_entry();
   wait_launched(2000);
 endtask
 
-// DR-5: NONE and ERROR invokes behind a waiting invoke of their wave. With others_later, invokes of other waves
-// fetch into every other entry behind them, so entry 0 belongs to another wave.
+// NONE and ERROR invokes behind a waiting invoke of their wave (DR-5). With others_later, invokes of other
+// waves fetch into every other entry behind them, so entry 0 belongs to another wave.
 task entryless_behind_miss(bit others_later);
   int target [$];
   int others [$];

@@ -1,21 +1,19 @@
-// Sustained workload: throughput, held-record latency and the activity for power
+// Sustained workload for throughput, held-record latency and power activity
 
 task test_workload();
   int pool [$];
   int cold [$];
-  int miss_waves [8];
   int trav_rate_pct;
   int launch_rate_pct;
   longint accepted_before;
   longint launched_before;
-  longint invokes_before;
   longint phase_start;
   int reads_before;
 
   cycle_limit = 14000;
   configure_random();
 
-  // held records: 16 hit and 4 miss records, four handles each
+  // 16 hit and 4 miss records held, four handles each
   for (int number = 0; number < 64; number++) begin
     push_object(hit_object(hit_pool_base + number % hit_pool_size));
   end
@@ -61,7 +59,7 @@ task test_workload();
     model.fail($sformatf("traversal took %0d objects per 100 cycles with free handles in both banks", trav_rate_pct));
   end
 
-  // held-record window: only pool records, two a cycle, while handles are released
+  // held-record window over pool records at two a cycle, while handles are released
   invoke_auto = 0;
   wait_launched(3000);
   shader_auto = 0;
@@ -118,14 +116,11 @@ task test_workload();
     model.fail($sformatf("held-record launch took %0d cycles over %0d samples", latency_worst, latency_samples));
   end
 
-  // a quarter of the waves start with a miss on a cold record
+  // a quarter of the waves start with a miss on a cold record (DR-4)
   trav_auto = 0;
   shader_auto = 0;
   wait_shader_done();
   make_objects(8, PICK_COLD, cold);
-  foreach (miss_waves[number]) begin
-    miss_waves[number] = number * 4;
-  end
   memory_latency_min = 100;
   memory_latency_max = 100;
   shader_auto = 1;

@@ -514,6 +514,20 @@ again, a new access completes normally.
 
 Both resets together act as a power-on reset.
 
+Outcomes left open
+------------------
+
+A request or invoke that names a handle before the block has reported it, on
+``trav_handle`` or in a CONSTRUCT response, may find the handle free or find
+the new object, and an invoke then launches as ERROR or with the new object's
+record. A CONSTRUCT that gets BAD_REQUEST responds with handle 0. The group
+field of every response echoes request bits [5:3]. A write to a configuration
+register that is in flight when a core reset starts may or may not take
+effect, a read caught by the reset returns the old value or zero, and a LOW
+half written before a core reset is lost. Whether a return in the first cycles
+after a core reset sets the sticky error bit is not defined. A launch with
+only ``launch_valid[1]`` high is allowed.
+
 Resources shared by requests
 ----------------------------
 

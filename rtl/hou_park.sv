@@ -153,25 +153,31 @@ module hou_park (
   assign write_wave[1] = park_word[1][WAVE_LSB +: WAVE_BITS];
   assign head_wave = held_word[0][WAVE_LSB +: WAVE_BITS];
 
+  // The parks of a cycle are registered and added to the count a cycle later,
+  // to keep the count adder off the lookup path. Until then the registered
+  // parks alone mark the wave as parked, so wave_parked is unchanged.
   for (genvar wave = 0; wave < WAVES; wave++) begin : wave_state
     logic [COUNT_BITS-1:0] count;
     logic [COUNT_BITS-1:0] base;
+    logic [1:0]            written;
     logic [1:0]            added;
 
     assign base = count - COUNT_BITS'(drain & (head_wave == WAVE_BITS'(wave)));
-    assign added = {1'b0, park_write[0] & (write_wave[0] == WAVE_BITS'(wave))}
-                 + {1'b0, park_write[1] & (write_wave[1] == WAVE_BITS'(wave))};
+    assign written[0] = park_write[0] & (write_wave[0] == WAVE_BITS'(wave));
+    assign written[1] = park_write[1] & (write_wave[1] == WAVE_BITS'(wave));
 
     always_ff @(posedge clock) begin
       if (reset) begin
         count <= '0;
+        added <= 2'b00;
       end else begin
-        count <= base + COUNT_BITS'(added);
+        count <= base + COUNT_BITS'(added[0]) + COUNT_BITS'(added[1]);
+        added <= written;
       end
     end
 
-    assign wave_parked[wave] = count != '0;
-    assign wave_count[wave] = count;
+    assign wave_parked[wave] = (count != '0) | (added != 2'b00);
+    assign wave_count[wave] = count + COUNT_BITS'(added[0]) + COUNT_BITS'(added[1]);
   end
 
   assign park_idle = ~stage_valid[0] & (fifo_count == '0) & ~held_valid[0] & ~read_in_flight;

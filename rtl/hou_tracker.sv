@@ -1,8 +1,8 @@
 // Refetch tracker
 //
 // Beats from the front end wait in the lookup queue and move into the lookup
-// register, where both lanes are compared with every entry and with each other
-// in one cycle. A lane that misses takes a victim from the candidate register,
+// register, whose lanes were compared with every entry and with each other on
+// the way in. A lane that misses takes a victim from the candidate register,
 // which a chooser fills a cycle ahead from registered state; at use a candidate
 // counts only if this cycle's registered state still shows it evictable and no
 // lane hits it. Each looked-up invoke goes to a direct lane or to the park, and
@@ -110,6 +110,11 @@ module hou_tracker #(
   logic [QUEUE_BITS-1:0]       queue_tail;
   logic [QUEUE_BITS:0]         queue_count;
   logic [QUEUE_BITS:0]         queue_count_next;
+  logic [QUEUE_BITS:0]         queue_count_hold;
+  logic [QUEUE_BITS:0]         queue_count_moved;
+  logic                        queue_empty_next;
+  logic                        queue_empty_hold;
+  logic                        queue_empty_moved;
   logic [QUEUE_BITS-1:0]       queue_head_next;
   logic [QUEUE_BITS-1:0]       queue_tail_next;
   logic                        queue_empty;
@@ -125,7 +130,15 @@ module hou_tracker #(
   assign queue_pop = advance & ~queue_empty;
   assign queue_head_next = (queue_head == QUEUE_BITS'(QUEUE_DEPTH - 1)) ? '0 : queue_head + 1'b1;
   assign queue_tail_next = (queue_tail == QUEUE_BITS'(QUEUE_DEPTH - 1)) ? '0 : queue_tail + 1'b1;
-  assign queue_count_next = queue_count + (QUEUE_BITS + 1)'(queue_push) - (QUEUE_BITS + 1)'(queue_pop);
+
+  // The next count and emptiness are formed for both values of advance, which
+  // comes late from the lookup, and advance only selects between them.
+  assign queue_count_hold = queue_count + (QUEUE_BITS + 1)'(incoming);
+  assign queue_count_moved = queue_empty ? queue_count : queue_count + (QUEUE_BITS + 1)'(incoming) - 1'b1;
+  assign queue_empty_hold = queue_empty & ~incoming;
+  assign queue_empty_moved = queue_empty | ((queue_count == (QUEUE_BITS + 1)'(1)) & ~incoming);
+  assign queue_count_next = advance ? queue_count_moved : queue_count_hold;
+  assign queue_empty_next = advance ? queue_empty_moved : queue_empty_hold;
 
   // the lanes of a beat are compared with each other on the way in, to keep
   // that compare off the path into the lookup register
@@ -177,7 +190,7 @@ module hou_tracker #(
         queue_head <= queue_head_next;
       end
       queue_count <= queue_count_next;
-      queue_empty <= queue_count_next == '0;
+      queue_empty <= queue_empty_next;
       lookup_credit <= queue_pop | bypass;
     end
   end
@@ -196,6 +209,7 @@ module hou_tracker #(
   logic [1:0][KEY_BITS-1:0]    next_key;
   logic [1:0]                  next_share;
   logic                        lookup_clock;
+  logic                        lookup_load;
   logic [1:0]                  go;
   logic [1:0]                  lane_has_key;
   logic [WAVE_BITS-1:0]        lane_wave [2];
@@ -206,9 +220,11 @@ module hou_tracker #(
   assign next_key = queue_empty ? lookup_key : queue_key[queue_head];
   assign next_share = queue_empty ? incoming_share : queue_share[queue_head];
 
+  assign lookup_load = (advance & (~queue_empty | incoming)) | reset;
+
   hou_clock_gate lookup_gate (
     .clock       (clock),
-    .enable      ((advance & (~queue_empty | incoming)) | reset),
+    .enable      (lookup_load),
     .test_enable (test_enable),
     .gated_clock (lookup_clock)
   );
@@ -221,15 +237,17 @@ module hou_tracker #(
   for (genvar lane = 0; lane < 2; lane++) begin : lane_register
     logic [INVOKE_BITS-1:0] invoke;
     logic [1:0]             invoke_type;
+    logic                   keyed;
 
     always_ff @(posedge lookup_clock) begin
       invoke <= next_invoke[lane];
       invoke_type <= next_type[lane];
+      keyed <= next_type[lane][0] ^ next_type[lane][1];
     end
 
     assign lane_invoke[lane] = invoke;
     assign lane_type[lane] = invoke_type;
-    assign lane_has_key[lane] = lane_valid[lane] & (invoke_type[0] ^ invoke_type[1]);
+    assign lane_has_key[lane] = lane_valid[lane] & keyed;
     assign lane_wave[lane] = invoke[WAVE_LSB +: WAVE_BITS];
 
     // keep: the copies exist to split the key fanout and must not be merged
@@ -264,6 +282,9 @@ module hou_tracker #(
   logic [COUNT_BITS-1:0]  entry_count [ENTRIES];
   logic [KEY_BITS-1:0]    entry_key [ENTRIES];
   logic [ENTRIES-1:0]     count_zero;
+  logic [ENTRIES-1:0]     count_small;
+  logic [1:0]             count_low [ENTRIES];
+  logic [1:0]             count_added [ENTRIES];
   logic [ENTRIES-1:0]     evictable;
   logic [ENTRIES-1:0]     request_needed;
   logic [ENTRIES-1:0]     request_sent;
@@ -274,40 +295,82 @@ module hou_tracker #(
   logic [ENTRIES-1:0]     returned;
   logic [ENTRIES-1:0]     request_picked;
   logic [ENTRIES-1:0]     match [2];
+  logic [ENTRIES-1:0]     matchable_equal [2];
   logic [ENTRIES-1:0]     lane_entry [2];
   logic                   flush_pending;
   logic                   return_accept;
 
+  // Key compares are made a cycle ahead, to keep them off the lookup path.
+  // Each lane's next key is compared with every entry key as it stands, and an
+  // entry whose key is written in this cycle takes the compare with the lane
+  // key written into it instead.
+  logic [ENTRIES-1:0] key_equal [2];
+  logic [ENTRIES-1:0] key_written;
+  logic               lanes_equal;
+
+  assign key_written = allocate | {ENTRIES{reset}};
+  assign lanes_equal = lane_key[0][0] == lane_key[1][0];
+
   for (genvar lane = 0; lane < 2; lane++) begin : lane_match
-    logic [ENTRIES-1:0] hits;
+    logic [1:0] loaded_equal;
+
+    assign loaded_equal[0] = next_key[lane] == lane_key[0][0];
+    assign loaded_equal[1] = next_key[lane] == lane_key[1][0];
 
     for (genvar entry = 0; entry < ENTRIES; entry++) begin : compare
-      assign hits[entry] = entry_matchable[entry] & lane_has_key[lane] & (entry_key[entry] == lane_key[lane][entry / 8]);
+      logic equal;
+      logic loaded_written;
+      logic held_written;
+
+      assign loaded_written = lane_entry[0][entry] ? loaded_equal[0] : loaded_equal[1];
+      assign held_written = lane_entry[0][entry] ? ((lane == 0) | lanes_equal) : ((lane == 1) | lanes_equal);
+
+      always_ff @(posedge clock) begin
+        if (key_written[entry]) begin
+          equal <= lookup_load ? loaded_written : held_written;
+        end else if (lookup_load) begin
+          equal <= next_key[lane] == entry_key[entry];
+        end
+      end
+
+      assign key_equal[lane][entry] = equal;
     end
 
-    assign match[lane] = hits;
+    // the lane's key test joins after the reductions over the entries
+    assign matchable_equal[lane] = entry_matchable & key_equal[lane];
+    assign match[lane] = lane_has_key[lane] ? matchable_equal[lane] : '0;
   end
 
   // count drops from the launch slots; an entry whose count drops to zero
-  // becomes the youngest in the age order
+  // becomes the youngest in the age order. A release can come in the cycle
+  // after its lookup, while that increment is still registered, so the zero
+  // test adds the registered increment in.
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
       decrement[entry] = {1'b0, release_valid[0] & (release_entry[0] == TAG_BITS'(entry))}
                        + {1'b0, release_valid[1] & (release_entry[1] == TAG_BITS'(entry))};
-      touch[entry] = (decrement[entry] != 2'd0) & (entry_count[entry] == COUNT_BITS'(decrement[entry]));
+      touch[entry] = (decrement[entry] != 2'd0) & count_small[entry]
+                   & ((3'(count_low[entry]) + 3'(count_added[entry])) == 3'(decrement[entry]));
       increment[entry] = {1'b0, go[0] & lane_entry[0][entry]} + {1'b0, go[1] & lane_entry[1][entry]};
     end
   end
 
+  // The lookup's increment is registered and added a cycle later, to keep the
+  // count adder off the lookup path. The true count is count plus added, and
+  // every test of the count uses that sum.
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : entry_state
     logic [COUNT_BITS-1:0] count;
+    logic [1:0]            added;
     logic [COUNT_BITS-1:0] base;
     logic [COUNT_BITS-1:0] base_plus_one;
     logic [COUNT_BITS-1:0] base_plus_two;
     logic [KEY_BITS-1:0]   key;
     logic                  key_clock;
 
-    assign count_zero[entry] = count == '0;
+    assign count_zero[entry] = (count == '0) & (added == 2'd0);
+    assign count_small[entry] = count[COUNT_BITS-1:2] == '0;
+    assign count_low[entry] = count[1:0];
+    assign count_added[entry] = added;
     assign evictable[entry] = entry_free[entry] | (entry_held[entry] & count_zero[entry]);
     assign base = count - COUNT_BITS'(decrement[entry]);
     assign base_plus_one = base + COUNT_BITS'(1);
@@ -320,6 +383,7 @@ module hou_tracker #(
         entry_held[entry] <= 1'b0;
         entry_matchable[entry] <= 1'b0;
         count <= '0;
+        added <= 2'd0;
       end else begin
         if (allocate[entry]) begin
           entry_free[entry] <= 1'b0;
@@ -339,11 +403,12 @@ module hou_tracker #(
           entry_matchable[entry] <= 1'b0;
         end
 
-        case (increment[entry])
+        case (added)
           2'd1: count <= base_plus_one;
           2'd2: count <= base_plus_two;
           default: count <= base;
         endcase
+        added <= increment[entry];
       end
     end
 
@@ -358,7 +423,7 @@ module hou_tracker #(
       key <= lane_entry[0][entry] ? lane_key[0][entry / 8] : lane_key[1][entry / 8];
     end
 
-    assign entry_count[entry] = count;
+    assign entry_count[entry] = count + COUNT_BITS'(added);
     assign entry_key[entry] = key;
   end
 
@@ -450,8 +515,9 @@ module hou_tracker #(
       end
     end
 
+    // both picks are encoded ahead of the replace choice, which comes late
     always_ff @(posedge clock) begin
-      number <= encode(replace[slot] ? next_pick[slot] : pick[slot]);
+      number <= replace[slot] ? encode(next_pick[slot]) : encode(pick[slot]);
     end
 
     assign candidate_entry[slot] = entries;
@@ -490,6 +556,7 @@ module hou_tracker #(
   logic [1:0]                hit;
   logic [1:0]                hit_pending;
   logic [CANDIDATES-1:0]     survive;
+  logic [CANDIDATES-1:0]     candidate_hit;
   logic [CANDIDATES-1:0]     first_victim;
   logic [CANDIDATES-1:0]     second_victim;
   logic [1:0]                victims_ahead [CANDIDATES];
@@ -512,14 +579,19 @@ module hou_tracker #(
 
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
-      hit[lane] = |match[lane];
-      hit_pending[lane] = |(match[lane] & entry_pending);
+      hit[lane] = lane_has_key[lane] & |matchable_equal[lane];
+      hit_pending[lane] = lane_has_key[lane] & |(matchable_equal[lane] & entry_pending);
+    end
+
+    for (int slot = 0; slot < CANDIDATES; slot++) begin
+      candidate_hit[slot] = (lane_has_key[0] & |(candidate_entry[slot] & matchable_equal[0]))
+                          | (lane_has_key[1] & |(candidate_entry[slot] & matchable_equal[1]));
     end
 
     for (int slot = 0; slot < CANDIDATES; slot++) begin
       survive[slot] = candidate_valid[slot]
                     & |(candidate_entry[slot] & evictable)
-                    & ~|(candidate_entry[slot] & (match[0] | match[1]));
+                    & ~candidate_hit[slot];
     end
 
     for (int slot = 0; slot < CANDIDATES; slot++) begin
@@ -580,13 +652,13 @@ module hou_tracker #(
     allocate = ((go[0] & need[0]) ? victim[0] : '0) | ((go[1] & need[1]) ? victim[1] : '0);
 
     for (int slot = 0; slot < CANDIDATES; slot++) begin
-      replace[slot] = |(candidate_entry[slot] & (match[0] | match[1]))
+      replace[slot] = candidate_hit[slot]
                     | (go[0] & need[0] & first_victim[slot])
                     | (go[1] & need[1] & (need[0] ? second_victim[slot] : first_victim[slot]));
     end
 
-    lane_number[0] = hit[0] ? encode(match[0]) : victim_number[0];
-    lane_number[1] = hit[1] ? encode(match[1]) : (coalesce ? victim_number[0] : victim_number[1]);
+    lane_number[0] = hit[0] ? encode(matchable_equal[0]) : victim_number[0];
+    lane_number[1] = hit[1] ? encode(matchable_equal[1]) : (coalesce ? victim_number[0] : victim_number[1]);
   end
 
   // park words and direct lanes
@@ -762,9 +834,13 @@ module hou_tracker #(
     if (!reset) begin
       assert (lookup_valid != 2'b10);
       assert (!(queue_push & ~queue_pop & (queue_count == (QUEUE_BITS + 1)'(QUEUE_DEPTH))));
+      assert (queue_empty == (queue_count == '0));
+      assert (queue_count_next == queue_count + (QUEUE_BITS + 1)'(queue_push) - (QUEUE_BITS + 1)'(queue_pop));
       assert (stall_cycles < 8'(PROGRESS_BOUND));
       assert (!(|(direct_valid & ~direct_take & go & ~parks)));
       for (int entry = 0; entry < ENTRIES; entry++) begin
+        assert (key_equal[0][entry] == (entry_key[entry] == lane_key[0][0]));
+        assert (key_equal[1][entry] == (entry_key[entry] == lane_key[1][0]));
         assert ((2'(entry_free[entry]) + 2'(entry_pending[entry]) + 2'(entry_held[entry])) == 2'd1);
         assert (!allocate[entry] | (evictable[entry] & (decrement[entry] == 2'd0)));
         assert (!allocate[entry] | ~(match[0][entry] | match[1][entry]));

@@ -132,10 +132,15 @@ Tracker, park and launch
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 A beat enters the lookup queue, or the lookup register directly when the queue
-is empty. In the lookup cycle both lanes are compared with every entry and with
-each other, hits and victims are chosen, allocations, counts, keys and states
-are written, and each invoke goes to a direct lane or the staging buffer of the
-park FIFO. The whole beat waits on a flush cycle, an occupied direct lane, lane
+is empty. Each lane's key is compared with every entry key as the beat enters
+the lookup register, and the results are held in one flop for each lane and
+entry, corrected for an entry whose key is written in that cycle. In the
+lookup cycle the lanes are compared with each other, hits and victims are
+chosen, allocations, keys and states are written, and each invoke goes to a
+direct lane or the staging buffer of the park FIFO. The count increments of
+the lookup, and the parks of each wave, are stored and added a cycle later,
+and every test of a count reads the count plus its stored increment, so the
+adders stay off the lookup path. The whole beat waits on a flush cycle, an occupied direct lane, lane
 0 having no victim, no staging room, or lane 0 waiting for its wave's backlog.
 Lane 1 may wait alone and is then looked up alone.
 

@@ -174,11 +174,12 @@ module llama_hou_tb;
     longint reg_reset_rise;
     longint cycle_limit;
 
-    // A reset pin acts within four edges. Transfers before that are neither checked nor modelled.
+    // A reset pin acts within four edges, also when it is low for a single edge. Transfers before that are neither
+    // checked nor modelled.
     localparam int RESET_ACTS = 4;
 
     function bit core_suspended();
-      return !core_rst_n && cycle < core_reset_fall + RESET_ACTS;
+      return cycle < core_reset_fall + RESET_ACTS;
     endfunction
 
     function bit core_quiet();
@@ -851,7 +852,7 @@ module llama_hou_tb;
       invoke_taken = invoke_valid != 2'b00 && invoke_ready;
       taken_lanes = launch_valid & {2{launch_ready}};
 
-      if (cycle == core_reset_fall + RESET_ACTS && !core_rst_n) begin
+      if (cycle == core_reset_fall + RESET_ACTS) begin
         core_reset_model();
       end
 

@@ -279,6 +279,47 @@ task park_rate();
   end
 endtask
 
+// parked invokes still leave at one a cycle while pairs of other waves with held records arrive every cycle
+task park_drain_beside_direct();
+  int first;
+  int second;
+  int warm [$];
+  int waited = 0;
+  fresh_block();
+  warm_tracker(12, warm);
+  handle_for(50, -1, first);
+  handle_for(50, first % 4, second);
+  held_addresses[record_address(50)] = 1;
+  for (int beat = 0; beat < 40; beat++) begin
+    push_pair(first, 1, second, 1);
+  end
+  wait_invokes_accepted();
+  wait_cycles(10);
+
+  for (int beat = 0; beat < 200; beat++) begin
+    int one = warm[random_below(warm.size())];
+    int other = warm[random_below(warm.size())];
+    while (other % 4 == one % 4) begin
+      other = warm[random_below(warm.size())];
+    end
+    push_pair(one, 2 + beat % 6, other, 8 + beat % 6);
+  end
+  wait_first_invoke();
+  wait_cycles(10);
+
+  // the held read returns at once, and the 80 parked invokes then need 80 cycles
+  held_addresses.delete();
+  while (model.waves[1].size() > 0 && waited < 400) begin
+    wait_cycles(1);
+    waited++;
+  end
+  $display("bench: parked invokes gone %0d cycles after the read was let through", waited);
+  if (waited > 120) begin
+    model.fail($sformatf("80 parked invokes took %0d cycles to leave beside direct pairs", waited));
+  end
+  wait_launched(3000);
+endtask
+
 // NONE and ERROR invokes at the park head carry no entry
 task entryless_park_head(bit entry_zero_held);
   int fresh [$];
@@ -368,6 +409,7 @@ task test_counterexamples();
   lane1_behind_lane0(1);
   any_surviving_candidate();
   park_rate();
+  park_drain_beside_direct();
   entryless_park_head(0);
   entryless_park_head(1);
   flush_with_lookups(0);

@@ -97,6 +97,80 @@ task invoke_same_record_after_reset(int count);
   end
 endtask
 
+// A core reset pin low for one to three edges while invokes stream in every cycle, so that every invoke stage is
+// full when the reset acts. Nothing accepted before it may launch or read memory afterwards.
+task short_reset_in_stream(int width);
+  int objects [$];
+  int nones [$];
+
+  configure_random();
+  for (int number = 0; number < 24; number++) begin
+    push_object(pool_object(number % 4 == 0));
+  end
+  wait_objects(24, objects);
+  touch_handles(objects, 0);
+  make_objects(8, PICK_NONE, nones);
+  foreach (nones[position]) begin
+    objects.push_back(nones[position]);
+  end
+
+  launch_ready_rate = 100;
+  mem_ready_rate = 100;
+  for (int beat = 0; beat < 120; beat++) begin
+    int first = objects[random_below(objects.size())];
+    int second = objects[random_below(objects.size())];
+    while (second % 4 == first % 4) begin
+      second = objects[random_below(objects.size())];
+    end
+    push_pair(first, random_below(WAVES), second, random_below(WAVES));
+  end
+  wait_first_invoke();
+  wait_cycles(30 + random_below(4));
+
+  // No read returns across the reset. The stream runs on until the model's reset empties the script, and the
+  // invokes taken after that find every handle free.
+  memory_hold = 1;
+  core_reset_pin(0);
+  repeat (width - 1) begin
+    @(negedge core_clk);
+  end
+  core_reset_pin(1);
+  wait_cycles(RESET_ACTS + 60);
+  memory_hold = 0;
+
+  // first transfers after the reset
+  for (int number = 0; number < 8; number++) begin
+    push_object(pool_object(number % 2 == 1));
+  end
+  wait_objects(8, objects);
+  foreach (objects[position]) begin
+    push_single(objects[position], position % 3);
+  end
+  wait_launched(800);
+endtask
+
+// A stride written just before a core reset reads as zero after it, and launches use the zero configuration.
+task registers_cleared_by_reset(bit [2:0] last_address);
+  int objects [$];
+
+  configure_random();
+  csr_write_register(last_address, {16'(random64()), 16'(random_range(1, 2047) << 5)});
+  wait_cycles(30);
+  core_reset_pin(0);
+  wait_cycles(20);
+  core_reset_pin(1);
+  wait_cycles(20);
+  for (int number = 0; number < 6; number++) begin
+    push_object(number % 2 == 0 ? hit_object(number * 3 + 1) : miss_object(16'(number * 5 + 2)));
+  end
+  wait_objects(6, objects);
+  foreach (objects[position]) begin
+    push_single(objects[position], position);
+  end
+  wait_launched(600);
+  check_all_registers();
+endtask
+
 task test_core_reset();
   int objects [$];
   int nones [$];
@@ -172,6 +246,14 @@ task test_core_reset();
     wait_cycles(20);
     csr_write_register(REG_HIT_STRIDE, random64() [31:0]);
   end
+
+  // short resets with every invoke stage full
+  short_reset_in_stream(1);
+  short_reset_in_stream(2);
+  short_reset_in_stream(1);
+  short_reset_in_stream(3);
+  registers_cleared_by_reset(REG_HIT_STRIDE);
+  registers_cleared_by_reset(REG_MISS_STRIDE);
 
   // normal service afterwards
   csr_write_register(REG_STATUS, 32'h4);

@@ -77,6 +77,74 @@ task every_handle(ref int handles [$]);
   end
 endtask
 
+// Bank 1 is full and bank 0 has free handles, so traversal can only wait on bank 0 while shaders use it. Objects
+// that traversal has just written are modified and queried with traversal idle.
+task one_bank_full(ref int handles [$]);
+  int released = 0;
+  int fresh [$];
+  int older [$];
+
+  foreach (handles[position]) begin
+    if (handles[position] % 2 == 0 && model.allocated[handles[position]]) begin
+      if (released < 24) begin
+        released++;
+        push_shader(shader_request(OP_RELEASE, 3'd0, handles[position], 2'd0, '0));
+      end else if (older.size() < 8) begin
+        older.push_back(handles[position]);
+      end
+    end
+  end
+  wait_shader_done();
+  wait_cycles(RELEASE_SETTLE_CYCLES + 8);
+
+  for (int round = 0; round < 4; round++) begin
+    for (int number = 0; number < 3; number++) begin
+      push_object(random_object());
+    end
+    wait_objects(3, fresh);
+    wait_cycles(10 + random_below(10));
+    for (int number = 2; number >= 0; number--) begin
+      bit [2:0] group = 3'(random_below(5));
+      push_shader(shader_request(OP_MODIFY, group, fresh[number], 2'd0, {random64(), random64()}));
+      push_shader(shader_request(OP_QUERY, group, fresh[number], 2'd0, '0));
+      push_shader(shader_request(OP_QUERY, 3'(random_below(6)), older[random_below(older.size())], 2'd0, '0));
+    end
+    wait_shader_done();
+    wait_cycles(20);
+    foreach (fresh[position]) begin
+      for (int group = 0; group < 6; group++) begin
+        push_shader(shader_request(OP_QUERY, 3'(group), fresh[position], 2'd0, '0));
+      end
+    end
+    wait_shader_done();
+  end
+endtask
+
+// A run of queries to one handle, with no modify in progress, must not drop shader_req_ready.
+task query_stream(ref int handles [$]);
+  int stalls = 0;
+  int handle = handles[0];
+  foreach (handles[position]) begin
+    if (model.allocated[handles[position]]) begin
+      handle = handles[position];
+    end
+  end
+  wait_cycles(40);
+  for (int number = 0; number < 24; number++) begin
+    push_shader(shader_request(number % 3 == 2 ? OP_INDEX_QUERY : OP_QUERY, 3'(random_below(6)), handle, 2'd0, '0));
+  end
+  while (shader_script.size() > 0 || shader_presented) begin
+    wait_cycles(1);
+    if (shader_req_valid && !shader_req_ready) begin
+      stalls++;
+    end
+  end
+  wait_shader_done();
+  if (stalls > 0) begin
+    model.fail($sformatf("shader_req_ready low for %0d cycles in a run of queries with no modify", stalls));
+  end
+endtask
+
 // every entry fetching and one more record, which must not be read yet
 task every_entry();
   int busy [$];
@@ -136,6 +204,8 @@ task test_tables();
   cycle_limit = 16000;
   configure_random();
   every_handle(handles);
+  one_bank_full(handles);
+  query_stream(handles);
 
   // free room for the tracker cases
   for (int number = 0; number < 200; number++) begin

@@ -84,6 +84,7 @@ The second group came from a later reading of the plan and the requirements.
        balanced in the designed tree; insertion budget by tree level.
      - Clock report after the tree over every ``clk``, ``rclk`` and ``wclk``
        pin at SS and FF; check that no macro clock pin is behind a gate.
+       Still open: the tree has not been built on the design.
    * - DR-8
      - With the supply pins on M6 and M7 the shader core could only reach the
        grid through its own reserved tracks, and the drop was analysed with a
@@ -92,7 +93,9 @@ The second group came from a later reading of the plan and the requirements.
      - Narrow M7 straps between the reserved tracks and M8 straps as the
        supply pins; the drop analysed with sources on the M8 pins only.
      - The block's abstract with every supply pin reachable from above; the
-       static drop with sources on M8.
+       static drop with sources on M8. Still open: the grid with its M8 pins
+       is built and checked for open supplies at every placement, but no drop
+       has been analysed on the design.
    * - R-1
      - The handle of a traversal object never left the block, so no shader
        could query, invoke or release it, and after 512 objects traversal
@@ -151,3 +154,19 @@ The second group came from a later reading of the plan and the requirements.
        repository. The bench's random runs mix MODIFY, INDEX_MODIFY and
        RELEASE of live handles with traversal reuse, but no directed case
        yet places the stale write exactly.
+   * - R-7
+     - Only the M7 minimum width fits between two reserved tracks, so the
+       plan's pair of M7 straps every 10.8 um covered 1.2% of M7, not 2%. A
+       first drop estimate of that grid on a stand-in with the design's
+       macros read 29 mV on VDD and 45 mV on VSS, against 17.5 mV.
+     - low
+     - M7 straps a pair every 6.4 um, M8 straps 1.2 um wide, and M5 straps
+       at 1.08 um over the register files; the same estimate then read 9.1
+       and 15.2 mV.
+     - Static drop at sign-off. Still open: not yet run on the design.
+   * - R-8
+     - The two bank pairs side by side made a 66 um block of macros, and a
+       repair buffer placed inside it could not be legalized.
+     - medium
+     - A 14 um channel between the two bank pairs.
+     - Every placement run (detailed placement legal, no padding violation).

@@ -214,10 +214,55 @@ The macros take 13,045 um\ :sup:`2`:
 
 The plan's estimate of the standard cells was 13,000 flip-flops at
 0.36 um\ :sup:`2` and 37,000 other cells at 0.09 um\ :sup:`2`, about
-8,000 um\ :sup:`2`. At 52% utilization, with cells and macros counted over the
-core, that needs a core of (8,000 + 13,045) / 0.52 = 40,500 um\ :sup:`2`, and a
-4:3 outline of 232 x 174 um. The outline is set from the first synthesis (see
-the run records) and frozen with the RTL.
+8,000 um\ :sup:`2`. The first full synthesis (run r2 in the run records) has
+14,065 flip-flops, as planned, but 96,861 cells in all and 12,050 um\ :sup:`2`
+of standard cells before scan. At 52% utilization, with cells and macros
+counted over the core, that needs a core of (12,050 + 13,045) / 0.52 =
+48,300 um\ :sup:`2`. With a 2.16 um margin for the pins the die is 264 x 198 um
+(4:3), with a core of 259.7 x 193.7 um, and utilization at the floorplan is
+52.8%.
+
+.. list-table:: Cells by unit after synthesis (run r2, 40 tracker entries)
+   :header-rows: 1
+
+   * - unit
+     - cells
+   * - ``hou_tracker``
+     - 44,021
+   * - ``hou_alloc``
+     - 10,965
+   * - ``hou_launch``
+     - 6,377
+   * - ``hou_shader``
+     - 6,019
+   * - ``hou_trav_in``
+     - 5,618
+   * - ``hou_park``
+     - 4,249
+   * - ``hou_addr`` (each of 2)
+     - 3,780
+   * - ``hou_invoke``
+     - 3,723
+   * - ``hou_bank`` (each of 2)
+     - 2,302
+   * - ``hou_index``
+     - 2,231
+   * - ``hou_cfg``
+     - 998
+   * - ``hou_csr``
+     - 386
+
+The design is about twice the planned 50,000 instances. The tracker is 46% of
+the cells, at about 1,000 cells an entry, and the other units are each two to
+three times their share of the estimate. Trial syntheses of the whole RTL at
+other tracker sizes gave 87,689 cells at 32 entries and 110,814 at 56, so no
+accepted tracker size comes near the target. The tracker stays at the planned
+40 entries, because the bench's full-table cases are written for the 40
+entries that the interface states, and a smaller tracker alone would not close
+the gap. Every flop of ASAP7 that has a scan twin has only an inverted output,
+which adds about 8,600 inverters, and synthesis adds about 10,800 buffers.
+Bringing the block to its planned size needs logic changes in the tracker, the
+allocator and the traversal skid, and is open.
 
 Pins
 ~~~~
@@ -233,18 +278,18 @@ Pins
    * - west
      - ``trav_``
      - 524
-     - 174
-     - 0.33
+     - 194
+     - 0.37
    * - north
      - ``shader_``, ``invoke_``, ``launch_``
      - 697
-     - 232
-     - 0.33
+     - 260
+     - 0.37
    * - east
      - ``mem_``
      - 335
-     - 174
-     - 0.52
+     - 194
+     - 0.58
    * - southwest corner
      - ``csr_``, clocks, resets
      - 74
@@ -334,16 +379,19 @@ Floorplan
      - register port logic, the crossing, reset synchronizers, clock root, scan ports
    * - south band
      - two bank pairs: ray0 (MY), channel, hit0 (R0), then ray1 (MY), channel,
-       hit1 (R0), pins facing a 14 um channel that holds the bank logic
+       hit1 (R0), pins facing a 14 um channel that holds the bank logic, with
+       another 14 um channel between the two pairs
    * - south-east
-     - the four index macros in two stacks of two, pins facing one channel
+     - the four index macros in two stacks of two, back to back with hit1, pins
+       facing one channel
    * - north band, west
      - traversal intake and allocator under the west pins, shader pipeline under the shader pins
    * - north band, centre
      - invoke intake, address stages, tracker
    * - north band, east
      - park and launch logic; the park macro and both launch-field macros in a
-       column with pins west; the memory interface between them and the east edge
+       column with pins west; the memory interface in a 16 um strip between
+       them and the east edge
 
 Macro pins are all on M4 at each macro's left edge. The read data pins of a
 256x256 macro are its lower 37 um and its address and control pins the top
@@ -369,9 +417,14 @@ stitched by placement. No chain crosses clocks or ends on a synchronizer's
 first stage. In the ``shift`` mode both clock ports carry the 100 MHz shift
 clock and ``scan_en`` is 1.
 
-The grid has M1 and M2 rails, M5 and M6 straps, narrow M7 straps between the
-reserved tracks (a pair every 10.8 um, about 2% of M7), and M8 straps, which
-are the block's supply pins. M9 carries nothing. Signals use M1 to M7, and one
+The grid has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, narrow M7
+straps between the reserved tracks, and M8 straps 1.2 um wide, a pair every
+10.8 um, which are the block's supply pins. M9 carries nothing. Only the M7
+minimum width fits between two reserved tracks, so the M7 straps sit on the
+second and fourth track of a group of four, a pair every 6.4 um, which is 2%
+of the M7 tracks. The plan's pair every 10.8 um would have been 1.2%. The
+register-file macros are only 8.36 um wide and showed the worst drop in a
+first estimate, so they get their own M5 straps at a 1.08 um pitch. Signals use M1 to M7, and one
 M7 track in four is blocked across the block by routing obstructions. Cells
 with six or more signal pins get one site of padding on each side, set before
 every legalization.

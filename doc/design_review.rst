@@ -111,8 +111,11 @@ The second group came from a later reading of the plan and the requirements.
      - high
      - INDEX_MODIFY is a read-modify-write that keeps the type, and its
        forwarded write carries only the record index and flag.
-     - Bench case: INDEX_MODIFY of a MISS object, then an invoke, which
-       fetches the miss table's record.
+     - Bench: INDEX_MODIFY then INDEX_QUERY, which must show the type kept,
+       and INDEX_MODIFY before, with and after an invoke of the same handle
+       (errors run); INDEX_MODIFY mixed with invokes of HIT and MISS objects
+       in the random runs, where the reference model predicts each record.
+       No directed case yet picks a MISS object for it.
    * - R-3
      - After a burst of misses every new invoke still parked behind its wave's
        parked invokes, so launches stayed at one a cycle for as long as

@@ -43,6 +43,8 @@ Open:
 - The design has about twice the planned 50,000 instances. No accepted tracker size reaches the target (87,689 cells at 32 entries), and the tracker stays at the planned 40, as `doc/plan.rst` explains. Reducing the logic of the tracker, the allocator and the traversal skid is open.
 - The designed clock tree, routing, GDS, the compliance report, the scan shift simulation and a whole sign-off run have not been done. `make signoff` does not exist yet.
 - Review items DR-7 and DR-8 and the grid finding R-7 have no run yet (`doc/design_review.rst`).
+- Clock gating is explicit only: `hou_clock_gate` on the tracker's entry keys and lookup queue and on the configuration registers, each with its enable ORed with the reset. Yosys's clock-gate inference onto ICGx1 is not used yet.
+- CI takes about 40 minutes against an aim of 20, most of it the flow through global placement.
 - The RTL assertions are not evaluated by the sign-off bench, which builds without assertions.
 - Stage targets follow file dates, so a fresh checkout rebuilds every stage.
 - RTL freeze has not been declared.

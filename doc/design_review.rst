@@ -4,7 +4,9 @@ Llama-HOU design review
 The plan was reviewed against the requirements before design work, by working
 concrete cases through it. Each row below is a fault that was shown with a
 failing case, the fix taken into the plan, and the test or run that covers it.
-The second group came from a later reading of the plan and the requirements.
+The rows from R-1 on came later: R-1 to R-4 from a second reading of the plan
+and the requirements, and the others from the protocol models, the testbench
+and the flow runs.
 
 .. list-table::
    :header-rows: 1

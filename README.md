@@ -15,10 +15,10 @@ Figures come from commit 1c4175a: the bench and mutant figures from its CI run, 
 | traversal rate | 100 objects per 100 cycles | 100 | bench workload | met |
 | launch rate, held records | 200 per 100 cycles | 200 | bench workload | met |
 | held-record invoke to `launch_valid` | at most 12 cycles | 9 | bench workload | met |
-| launch rate after a miss burst | two a cycle again | 200 (182 during the burst) | bench tracker | met |
+| launch rate after a miss burst | two a cycle again | 200 (182 during the burst) | bench | met |
 | testbench runs | all pass | 11 of 11 | CI | met |
 | mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 100% | CI | met |
-| core clock at placement, SS, 5% OCV, 30 ps | worst setup slack no worse than -56 ps | -175.0 ps (TNS -203.4 ns) | r3 | **not met** |
+| core clock at placement, SS, 5% OCV, 30 ps | worst setup slack no worse than -56 ps | -175.0 ps (TNS -203.4 ns) at global placement, before repair | r3 | **not met** |
 | placed instances | about 50,000 | 95,598 standard cells, plus taps | r3 | **not met** |
 | outline | 4:3 at 52% starting utilization | 264 x 198 um, 53.1% at floorplan | r3 | met |
 | SLVT share | at most 28% of instances | 0.3% | r2 | met so far (no timing repair yet) |

@@ -38,10 +38,10 @@ once a run is routed. Area is the standard-cell area reported by the tool.
      - 103,165 instances (95,970 cells, 7,184 taps)
    * - r3
      - commit 1c4175a, the CI run
-     - global placement
-     - -175.0
-     - -203.4
-     - -4.7
+     - detailed placement (global placement: -175.0 ps, -203.4 ns)
+     - -167.8
+     - -161.1
+     - -5.2
      - not routed
      - not routed
      - 95,598 placed cells, 53.1% at floorplan

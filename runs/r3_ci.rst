@@ -64,5 +64,18 @@ the slot is chosen. The next step is the one already taken for the lookup's
 increments: store the slot's decrement and apply it a cycle later, with every
 count test reading the pending decrement too.
 
-Not checked in this run: timing after repair and detailed placement, the clock
-tree, routing and hold with a built tree.
+The same database was then taken through repair_design and detailed
+placement outside CI (``make place``, then ``make placed-timing
+STAGE=3_5_place_dp``). The worst path is unchanged:
+
+.. code-block:: text
+
+   tns max -161091.55
+   wns max -167.80
+   worst slack min -5.21
+   tracker/entry_state[0].count[5]$_SDFF_PP0_/D  1052.41 1220.21 -167.80 (VIOLATED)
+   tracker/entry_state[0].count[3]$_SDFF_PP0_/D  1057.50 1220.79 -163.28 (VIOLATED)
+   tracker/entry_state[23].count[7]$_SDFF_PP0_/D 1052.44 1215.50 -163.07 (VIOLATED)
+
+Not checked in this run: timing repair, the clock tree, routing and hold with
+a built tree.

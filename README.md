@@ -18,7 +18,7 @@ Figures come from commit 1c4175a: the bench and mutant figures from its CI run, 
 | launch rate after a miss burst | two a cycle again | 200 (182 during the burst) | bench | met |
 | testbench runs | all pass | 11 of 11 | CI | met |
 | mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 100% | CI | met |
-| core clock at placement, SS, 5% OCV, 30 ps | worst setup slack no worse than -56 ps | -175.0 ps (TNS -203.4 ns) at global placement, before repair | r3 | **not met** |
+| core clock at placement, SS, 5% OCV, 30 ps | worst setup slack no worse than -56 ps | -167.8 ps (TNS -161.1 ns) after detailed placement, -175.0 ps at global placement | r3 | **not met** |
 | placed instances | about 50,000 | 95,598 standard cells, plus taps | r3 | **not met** |
 | outline | 4:3 at 52% starting utilization | 264 x 198 um, 53.1% at floorplan | r3 | met |
 | SLVT share | at most 28% of instances | 0.3% | r2 | met so far (no timing repair yet) |
@@ -39,7 +39,7 @@ Done:
 - `scripts/xcheck.py`: a four-state Icarus run from power-up in which no control output may be unknown after reset (outside CI, `make xcheck`).
 
 Open:
-- Timing at placement misses the 5% mark (-175.0 ps against -56 ps). The worst paths are listed in `runs/r3_ci.rst`.
+- Timing at placement misses the 5% mark (-167.8 ps after detailed placement against -56 ps). The worst paths are listed in `runs/r3_ci.rst`.
 - The design has about twice the planned 50,000 instances. No accepted tracker size reaches the target (87,689 cells at 32 entries), and the tracker stays at the planned 40, as `doc/plan.rst` explains. Reducing the logic of the tracker, the allocator and the traversal skid is open.
 - The designed clock tree, routing, GDS, the compliance report, the scan shift simulation and a whole sign-off run have not been done. `make signoff` does not exist yet.
 - Review items DR-7 and DR-8 and the grid finding R-7 have no run yet (`doc/design_review.rst`).

@@ -25,7 +25,7 @@ type
   wave_t: scalarset(WAVES);
   lane_t: 0..1;
   rank_t: 0..7;
-  count_t: 0..6;
+  count_t: 0..IN_FLIGHT + 2;
   state_t: enum { FREE, PENDING, HELD };
   phase_t: enum { ARRIVE, CLOCK };
 
@@ -42,6 +42,7 @@ type
     state: state_t;
     key: record_t;
     count: count_t;
+    released: 0..2;
     matchable: boolean;
     field_key: record_t;
     requested: boolean;
@@ -416,7 +417,7 @@ begin
   for k: lane_t do
     if goes[k] & lookup[k].has_record then
       if allocate[k] then
-        assert evictable(entry[k]) & decrement[entry[k]] = 0 "allocation of an entry in use";
+        assert evictable(entry[k]) & decrement[entry[k]] = 0 & entries[entry[k]].released = 0 "allocation of an entry in use";
         assert !(hit[0] & hit_entry[0] = entry[k]) & !(hit[1] & hit_entry[1] = entry[k]) "allocation of an entry hit in the same cycle";
         assert !entries[entry[k]].requested "second read with one tag";
         entries[entry[k]].state := PENDING;
@@ -441,9 +442,11 @@ begin
     undefine entries[response].request_key;
   endif;
 
+  -- a launch's release is registered, and the count drops in the next cycle
   for e: entry_t do
-    assert entries[e].count + increment[e] >= decrement[e] "count below zero";
-    entries[e].count := entries[e].count + increment[e] - decrement[e];
+    assert entries[e].count + increment[e] >= entries[e].released "count below zero";
+    entries[e].count := entries[e].count + increment[e] - entries[e].released;
+    entries[e].released := decrement[e];
   end;
 
   -- flush: a pending flush holds the lookup for one cycle and takes effect in it
@@ -543,6 +546,7 @@ begin
   for w: wave_t do parked[w] := 0; end;
   for e: entry_t do
     free_entry(e);
+    entries[e].released := 0;
     entries[e].requested := false;
     undefine entries[e].request_key;
     candidate[e] := false;
@@ -648,10 +652,10 @@ invariant "one read for each pending entry"
   forall e: entry_t do (entries[e].state = PENDING) = entries[e].requested end;
 
 invariant "free entries are idle"
-  forall e: entry_t do entries[e].state = FREE -> (entries[e].count = 0 & !entries[e].matchable) end;
+  forall e: entry_t do entries[e].state = FREE -> (entries[e].count = 0 & entries[e].released = 0 & !entries[e].matchable) end;
 
-invariant "count equals the invokes naming the entry"
-  forall e: entry_t do entries[e].count = users(e) end;
+invariant "count equals the invokes naming the entry, with the launches not yet dropped"
+  forall e: entry_t do entries[e].count = users(e) + entries[e].released end;
 
 invariant "parked count equals the parked invokes of the wave"
   forall w: wave_t do parked[w] = parked_of(w) end;

@@ -280,6 +280,7 @@ module hou_tracker #(
   logic [ENTRIES-1:0]     entry_held;
   logic [ENTRIES-1:0]     entry_matchable;
   logic [COUNT_BITS-1:0]  entry_count [ENTRIES];
+  logic [COUNT_BITS-1:0]  stored_count [ENTRIES];
   logic [KEY_BITS-1:0]    entry_key [ENTRIES];
   logic [ENTRIES-1:0]     count_zero;
   logic [ENTRIES-1:0]     count_small;
@@ -291,6 +292,7 @@ module hou_tracker #(
   logic [ENTRIES-1:0]     allocate;
   logic [1:0]             increment [ENTRIES];
   logic [1:0]             decrement [ENTRIES];
+  logic [1:0]             release_count [ENTRIES];
   logic [ENTRIES-1:0]     touch;
   logic [ENTRIES-1:0]     returned;
   logic [ENTRIES-1:0]     request_picked;
@@ -341,14 +343,33 @@ module hou_tracker #(
     assign match[lane] = lane_has_key[lane] ? matchable_equal[lane] : '0;
   end
 
-  // count drops from the launch slots; an entry whose count drops to zero
-  // becomes the youngest in the age order. A release can come in the cycle
-  // after its lookup, while that increment is still registered, so the zero
-  // test adds the registered increment in.
+  // The launch slots' releases are registered and the count drops a cycle
+  // later, to keep the slot choice off the count path.
+  logic [1:0]          released_valid;
+  logic [TAG_BITS-1:0] released_entry [2];
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      released_valid <= 2'b00;
+    end else begin
+      released_valid <= release_valid;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    released_entry[0] <= release_entry[0];
+    released_entry[1] <= release_entry[1];
+  end
+
+  // count drops from the registered releases; an entry whose count drops to
+  // zero becomes the youngest in the age order. The drop can meet an increment
+  // that is still registered, so the zero test adds that increment in.
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      decrement[entry] = {1'b0, release_valid[0] & (release_entry[0] == TAG_BITS'(entry))}
-                       + {1'b0, release_valid[1] & (release_entry[1] == TAG_BITS'(entry))};
+      decrement[entry] = {1'b0, released_valid[0] & (released_entry[0] == TAG_BITS'(entry))}
+                       + {1'b0, released_valid[1] & (released_entry[1] == TAG_BITS'(entry))};
+      release_count[entry] = {1'b0, release_valid[0] & (release_entry[0] == TAG_BITS'(entry))}
+                           + {1'b0, release_valid[1] & (release_entry[1] == TAG_BITS'(entry))};
       touch[entry] = (decrement[entry] != 2'd0) & count_small[entry]
                    & ((3'(count_low[entry]) + 3'(count_added[entry])) == 3'(decrement[entry]));
       increment[entry] = {1'b0, go[0] & lane_entry[0][entry]} + {1'b0, go[1] & lane_entry[1][entry]};
@@ -356,14 +377,14 @@ module hou_tracker #(
   end
 
   // The lookup's increment is registered and added a cycle later, to keep the
-  // count adder off the lookup path. The true count is count plus added, and
-  // every test of the count uses that sum.
+  // count adder off the lookup path, together with the registered decrement.
+  // The true count is count plus added less the pending decrement. The zero
+  // test reads count and added only, because a pending decrement keeps count
+  // above zero and the entry may look busy but never idle.
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : entry_state
     logic [COUNT_BITS-1:0] count;
     logic [1:0]            added;
-    logic [COUNT_BITS-1:0] base;
-    logic [COUNT_BITS-1:0] base_plus_one;
-    logic [COUNT_BITS-1:0] base_plus_two;
+    logic [COUNT_BITS-1:0] change;
     logic [KEY_BITS-1:0]   key;
     logic                  key_clock;
 
@@ -372,9 +393,7 @@ module hou_tracker #(
     assign count_low[entry] = count[1:0];
     assign count_added[entry] = added;
     assign evictable[entry] = entry_free[entry] | (entry_held[entry] & count_zero[entry]);
-    assign base = count - COUNT_BITS'(decrement[entry]);
-    assign base_plus_one = base + COUNT_BITS'(1);
-    assign base_plus_two = base + COUNT_BITS'(2);
+    assign change = COUNT_BITS'(added) - COUNT_BITS'(decrement[entry]);
 
     always_ff @(posedge clock) begin
       if (reset) begin
@@ -403,11 +422,7 @@ module hou_tracker #(
           entry_matchable[entry] <= 1'b0;
         end
 
-        case (added)
-          2'd1: count <= base_plus_one;
-          2'd2: count <= base_plus_two;
-          default: count <= base;
-        endcase
+        count <= count + change;
         added <= increment[entry];
       end
     end
@@ -423,7 +438,8 @@ module hou_tracker #(
       key <= lane_entry[0][entry] ? lane_key[0][entry / 8] : lane_key[1][entry / 8];
     end
 
-    assign entry_count[entry] = count + COUNT_BITS'(added);
+    assign entry_count[entry] = count + change;
+    assign stored_count[entry] = count;
     assign entry_key[entry] = key;
   end
 
@@ -842,11 +858,14 @@ module hou_tracker #(
         assert (key_equal[0][entry] == (entry_key[entry] == lane_key[0][0]));
         assert (key_equal[1][entry] == (entry_key[entry] == lane_key[1][0]));
         assert ((2'(entry_free[entry]) + 2'(entry_pending[entry]) + 2'(entry_held[entry])) == 2'd1);
-        assert (!allocate[entry] | (evictable[entry] & (decrement[entry] == 2'd0)));
+        assert (!allocate[entry] | (evictable[entry] & (decrement[entry] == 2'd0) & (release_count[entry] == 2'd0)));
+        assert (stored_count[entry] >= COUNT_BITS'(decrement[entry]));
         assert (!allocate[entry] | ~(match[0][entry] | match[1][entry]));
         assert (reads[entry] == (entry_pending[entry] ? 2'd1 : 2'd0));
-        assert (entry_count[entry] >= COUNT_BITS'(decrement[entry]));
+        assert (entry_count[entry] >= COUNT_BITS'(release_count[entry]));
+        assert ((release_count[entry] == 2'd0) | entry_held[entry]);
         assert ((decrement[entry] == 2'd0) | entry_held[entry]);
+        assert ((decrement[entry] == 2'd0) | ~count_zero[entry]);
         assert (entry_count[entry] >= COUNT_BITS'(direct_users[entry]));
         assert (!entry_free[entry] | (count_zero[entry] & ~entry_matchable[entry]));
         assert ((entry_count[entry] < COUNT_BITS'(254)) | (increment[entry] == 2'd0));

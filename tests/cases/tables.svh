@@ -145,6 +145,60 @@ task query_stream(ref int handles [$]);
   end
 endtask
 
+// With bank 1 full, single objects arrive while queries to a bank-0 object keep that bank busy, so an object may
+// wait in the port with no other behind it. Each is still reported within 6 cycles and reads back as written.
+task traversal_beside_queries(ref int handles [$]);
+  int target = -1;
+  int fresh [$];
+
+  foreach (handles[position]) begin
+    if (handles[position] % 2 == 0 && model.allocated[handles[position]]) begin
+      target = handles[position];
+    end
+  end
+  if (target < 0) begin
+    model.fail("no allocated handle in bank 0");
+    return;
+  end
+
+  for (int round = 0; round < 8; round++) begin
+    longint accepted = -1;
+    int reported = model.reports;
+    int waited = 0;
+    for (int number = 0; number < 16; number++) begin
+      push_shader(shader_request(number % 4 == 3 ? OP_INDEX_QUERY : OP_QUERY, 3'(random_below(6)), target, 2'd0, '0));
+    end
+    wait_cycles(2 + round);
+    push_object(random_object());
+
+    // acceptance to report
+    while (model.reports == reported) begin
+      wait_cycles(1);
+      if (trav_taken) begin
+        accepted = cycle;
+      end
+      if (++waited > 200) begin
+        model.fail("object beside a query stream was not reported");
+        finish_run();
+      end
+    end
+    if (accepted < 0 || cycle - accepted > 6) begin
+      model.fail($sformatf("object beside a query stream reported %0d cycles after acceptance", cycle - accepted));
+    end
+    fresh.push_back(reported_handles[$]);
+    wait_shader_done();
+  end
+
+  // the new objects read back
+  foreach (fresh[position]) begin
+    for (int group = 0; group < 6; group++) begin
+      push_shader(shader_request(OP_QUERY, 3'(group), fresh[position], 2'd0, '0));
+    end
+    push_shader(shader_request(OP_INDEX_QUERY, 3'd0, fresh[position], 2'd0, '0));
+  end
+  wait_shader_done();
+endtask
+
 // every entry fetching and one more record, which must not be read yet
 task every_entry();
   int busy [$];
@@ -206,6 +260,7 @@ task test_tables();
   every_handle(handles);
   one_bank_full(handles);
   query_stream(handles);
+  traversal_beside_queries(handles);
 
   // free room for the tracker cases
   for (int number = 0; number < 200; number++) begin

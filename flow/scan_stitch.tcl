@@ -150,7 +150,7 @@ proc stitch {chain insts} {
   $scan_driver setLocation {*}[$last getLocation]
   $scan_driver setPlacementStatus PLACED
   [$scan_driver findITerm A] connect $previous
-  set previous [odb::dbNet_create $block "scan_out_driver_$chain"]
+  set previous [odb::dbNet_create $block "scan_out_driver_${chain}_net"]
   [$scan_driver findITerm Y] connect $previous
 
   # scan_out: its port buffer, or the port itself, moves from the tie cell to the chain

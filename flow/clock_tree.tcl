@@ -1,0 +1,170 @@
+# Designed core_clk tree: trunk from the southwest corner to the die centre, then the tool's H-tree
+
+source $::env(FLOW_DIR)/padding.tcl
+
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+
+# The trunk and H-tree are routed on M6 and M7, so their wires are estimated on M6, not at the
+# platform's 51 ohm/um clock default.
+set_wire_rc -clock -layer M6
+
+# Macro clock pins leave the tree
+# They go back on their own buffers after the tree is built, so that the tree builder does not
+# put them on a separate macro tree clocked far ahead of the registers.
+set ::macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getName] eq "core_clk" && [$iterm isInputSignal]} {
+      lappend ::macro_clock_pins [list [$inst getName] [[$iterm getMTerm] getName]]
+      $iterm disconnect
+    }
+  }
+}
+utl::info FLW 971 "[llength $::macro_clock_pins] macro clock pins taken off core_clk."
+
+# Clock gates at the leaf level
+# A gate with more registers than a leaf cluster is cloned, one clone for each group of nearby
+# registers, so that every gate drives its registers directly and takes a leaf buffer's place.
+# Its clock pin is then a sink of the tree like a register's, and its enable is captured late.
+set leaf_size 20
+set gate_master [[ord::get_db] findMaster ICGx3_ASAP7_75t_L]
+
+proc split_sinks {sinks size} {
+  if {[llength $sinks] <= $size} {
+    return [list $sinks]
+  }
+  set xs {}
+  set ys {}
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set keyed {}
+  foreach iterm $sinks {
+    lappend keyed [list [lindex [[$iterm getInst] getLocation] $axis] $iterm]
+  }
+  set sorted {}
+  foreach pair [lsort -integer -index 0 $keyed] {
+    lappend sorted [lindex $pair 1]
+  }
+  set groups [expr {([llength $sinks] + $size - 1) / $size}]
+  set half [expr {(($groups + 1) / 2) * [llength $sinks] / $groups}]
+  return [concat \
+    [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $size] \
+    [split_sinks [lrange $sorted $half end] $size]]
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set clones 0
+foreach gate $gates {
+  set gated [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  $gate swapMaster $gate_master
+  set index 0
+  foreach group [split_sinks $sinks $leaf_size] {
+    set x 0
+    set y 0
+    foreach iterm $group {
+      lassign [[$iterm getInst] getLocation] sink_x sink_y
+      incr x $sink_x
+      incr y $sink_y
+    }
+    set x [expr {$x / [llength $group]}]
+    set y [expr {$y / [llength $group]}]
+    if {$index == 0} {
+      $gate setLocation $x $y
+    } else {
+      set clone [odb::dbInst_create $block $gate_master "[$gate getName]_leaf$index"]
+      $clone setLocation $x $y
+      $clone setPlacementStatus PLACED
+      foreach pin {CLK ENA SE} {
+        [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[$gated getName]_leaf$index"]
+      $net setSigType CLOCK
+      [$clone findITerm GCLK] connect $net
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr clones
+    }
+    incr index
+  }
+}
+utl::info FLW 976 "[llength $gates] clock gates, $clones clones at the leaf level."
+
+# Trunk buffers
+# The root sits by the core_clk pin and drives the trunk to the branch buffer at the die centre,
+# which drives every remaining sink and from which the tree builder grows the H-tree. On M6 and
+# M7 at double width the 230 um trunk needs no repeater.
+set die [$block getDieArea]
+set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
+set root_x [expr {[$pin_box xMax] + 4 * $micron}]
+set root_y [expr {[$pin_box yMin] + 2 * $micron}]
+set trunk_stops [list \
+  [list clock_root $root_x $root_y] \
+  [list clock_branch $centre_x $centre_y]]
+
+set clock_net [$block findNet core_clk]
+set sinks [$clock_net getITerms]
+set trunk_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+set ::trunk_nets {}
+set previous $clock_net
+foreach stop $trunk_stops {
+  lassign $stop name x y
+  set inst [odb::dbInst_create $block $trunk_master $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $previous
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  lappend ::trunk_nets $net
+  set previous $net
+}
+foreach iterm $sinks {
+  $iterm disconnect
+  $iterm connect $previous
+}
+utl::info FLW 972 "Trunk of [llength $trunk_stops] buffers, [llength $sinks] sinks on [$previous getName]."
+
+# Trunk routing rule
+# Double width and spacing on M6 and M7, the only layers the trunk may use.
+create_ndr -name clock_trunk \
+  -width {M6 0.064 M7 0.064} \
+  -spacing {M6 0.064 M7 0.064}
+foreach net $::trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
+# Trees below the branch buffer and on reg_clk
+set ::env(CTS_ARGS) [list \
+  -clk_nets "[$previous getName] reg_clk" \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -root_buf BUFx16f_ASAP7_75t_L \
+  -sink_clustering_enable \
+  -sink_clustering_size 40 \
+  -sink_clustering_max_diameter 60 \
+  -repair_clock_nets]

@@ -16,7 +16,9 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(NUM_CORES)
 
 .PHONY: all synth floorplan global-place place cts check-floorplan check-floorplan-bad \
-	placed-timing early picture clean-flow model model-variants bench xcheck count-cells
+	placed-timing early picture clean-flow model model-variants bench xcheck count-cells \
+	route final check-layout check-layout-bad compliance compliance-bad \
+	scan-shift scan-shift-bad clock-report clock-report-bad signoff checks-bad
 
 all: global-place
 
@@ -35,6 +37,9 @@ $(RESULTS)/2_2_floorplan_macro.odb: flow/macros_post.tcl flow/checks.tcl
 $(RESULTS)/2_4_floorplan_pdn.odb: flow/pdn_post.tcl flow/checks.tcl
 $(RESULTS)/3_3_place_gp.odb: flow/padding.tcl flow/global_place_post.tcl flow/scan_stitch.tcl flow/checks.tcl
 $(RESULTS)/3_5_place_dp.odb: flow/padding.tcl flow/detail_place_post.tcl flow/checks.tcl
+$(RESULTS)/4_1_cts.odb: flow/padding.tcl flow/clock_tree.tcl flow/clock_balance.tcl flow/cts_post.tcl constraints/func.sdc
+$(RESULTS)/5_1_grt.odb: flow/padding.tcl flow/global_route_pre.tcl
+$(RESULTS)/5_2_route.odb: flow/padding.tcl
 $(RESULTS)/%.odb:
 	rm -f $@
 
@@ -49,8 +54,27 @@ global-place: floorplan $(RESULTS)/3_3_place_gp.odb
 place: global-place $(RESULTS)/3_5_place_dp.odb
 	$(AFTER_SYNTH) place
 
-cts: place
+cts: place $(RESULTS)/4_1_cts.odb
 	$(AFTER_SYNTH) cts
+
+# global route with its repairs, then detailed route, fill, the final database and the GDS
+route: cts $(RESULTS)/5_1_grt.odb $(RESULTS)/5_2_route.odb
+	$(AFTER_SYNTH) route
+
+final: route
+	$(AFTER_SYNTH) finish
+
+# The whole sign-off run on the final database, then the project's own checks of the targets that
+# it does not measure. Every part runs, and any failure fails the target.
+signoff: final
+	status=0; \
+	signoff run signoff/llama_hou.toml || status=1; \
+	$(MAKE) --no-print-directory -k check-floorplan check-layout compliance scan-shift xcheck \
+		clock-report CLOCK_STAGE=6_final || status=1; \
+	exit $$status
+
+# The own checks on bad inputs, each of which must fail
+checks-bad: check-floorplan-bad check-layout-bad compliance-bad scan-shift-bad clock-report-bad
 
 # checks on the placed database
 check-floorplan:
@@ -60,6 +84,65 @@ check-floorplan:
 check-floorplan-bad:
 	! openroad -python -exit scripts/check_floorplan.py --odb $(RESULTS)/3_3_place_gp.odb --config flow/config.mk \
 		--move-pin trav_valid east
+
+# targets that signoff doesn't measure, and the compliance report, on the routed database
+ROUTED ?= $(RESULTS)/6_final.odb
+
+check-layout:
+	openroad -python -exit scripts/check_layout.py --odb $(ROUTED) --limits signoff/llama_hou.limits.toml
+
+# The same check with 30% of the cells swapped to SLVT, then with one cell over the ceiling, each of which must fail.
+check-layout-bad:
+	mkdir -p $(REPORTS)
+	! openroad -python -exit scripts/check_layout.py --odb $(ROUTED) --limits signoff/llama_hou.limits.toml \
+		--make-slvt 30 > $(REPORTS)/check_layout_slvt.log
+	grep "^FAIL SLVT share" $(REPORTS)/check_layout_slvt.log
+	! openroad -python -exit scripts/check_layout.py --odb $(ROUTED) --limits signoff/llama_hou.limits.toml \
+		--over-ceiling > $(REPORTS)/check_layout_cells.log
+	grep "^FAIL placed cells" $(REPORTS)/check_layout_cells.log
+
+compliance:
+	mkdir -p $(REPORTS)
+	openroad -python -exit scripts/compliance_report.py --odb $(ROUTED) --out $(REPORTS)/compliance.txt
+
+# The report with one padded cell moved against its neighbour and a wire on a reserved M7 track,
+# which must fail and list both.
+compliance-bad:
+	mkdir -p $(REPORTS)
+	! openroad -python -exit scripts/compliance_report.py --odb $(ROUTED) --out $(REPORTS)/compliance_bad.txt \
+		--squeeze-padding --probe-reserved-track > /dev/null
+	grep "^on a reserved track: reserved_track_probe " $(REPORTS)/compliance_bad.txt
+	grep -F "padding: $$(sed -n 's/^bad input: cell \([^ ]*\) moved .*/\1/p' $(REPORTS)/compliance_bad.txt) " \
+		$(REPORTS)/compliance_bad.txt
+
+# scan shift simulation of the layout netlist through every chain
+SCAN_ODB ?= $(RESULTS)/6_final.odb
+
+scan-shift:
+	python3 scripts/scan_shift.py $(SCAN_ODB)
+
+# The same simulation with one chain broken, which must fail.
+scan-shift-bad:
+	! python3 scripts/scan_shift.py $(SCAN_ODB) --build build/scan-bad --break-chain 3
+
+# clock tree at SS, TT and FF, one session per corner
+CLOCK_STAGE ?= 4_cts
+CLOCK_ODB ?= $(RESULTS)/$(CLOCK_STAGE).odb
+CLOCK_THREADS ?= 2
+CLOCK_REPORT = ODB=$(CLOCK_ODB) SDC=constraints/func.sdc FLOW_HOME=$(FLOW_HOME) \
+	openroad -exit -no_init -threads $(CLOCK_THREADS) scripts/clock_report.tcl
+
+clock-report:
+	$(CLOCK_REPORT) > $(REPORTS)/$(CLOCK_STAGE)_clock.rpt; status=$$?; \
+	grep -E "^(corner|FAIL|CLOCK REPORT)" $(REPORTS)/$(CLOCK_STAGE)_clock.rpt; exit $$status
+
+# The same report at SS with a 1 ps skew limit, and with one macro clock pin moved behind a
+# clock gate in memory. Both must fail, each for its own reason.
+clock-report-bad:
+	CORNERS=SS SKEW_LIMIT=1 $(CLOCK_REPORT) > $(REPORTS)/$(CLOCK_STAGE)_clock_bad_skew.rpt; test $$? -eq 1
+	grep "^FAIL skew .* over 1 ps" $(REPORTS)/$(CLOCK_STAGE)_clock_bad_skew.rpt
+	CORNERS=SS GATE_MACRO=1 $(CLOCK_REPORT) > $(REPORTS)/$(CLOCK_STAGE)_clock_bad_gate.rpt; test $$? -eq 1
+	grep "^FAIL .* is behind clock gate" $(REPORTS)/$(CLOCK_STAGE)_clock_bad_gate.rpt
 
 # timing and a picture of a placed stage, for the run record
 STAGE ?= 3_3_place_gp
@@ -91,7 +174,7 @@ model-variants:
 
 # testbench and mutants on the RTL, as CI runs them
 bench:
-	signoff run signoff/llama_hou.toml --only lock,design,bench,mutants
+	signoff run signoff/llama_hou.toml --only lock,design,bench,mutants,coverage
 
 # four-state power-up run of the whole RTL
 xcheck:

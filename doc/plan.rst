@@ -140,12 +140,14 @@ chosen, allocations, keys and states are written, and each invoke goes to a
 direct lane or the staging buffer of the park FIFO. The count increments of
 the lookup, and the parks of each wave, are stored and added a cycle later,
 and every test of a count reads the count plus its stored increment, so the
-adders stay off the lookup path. The whole beat waits on a flush cycle, an occupied direct lane, lane
+adders stay off the lookup path. A launch's drop of the count is stored in the
+same way and applied with the next increment, so an entry can look busy for one
+cycle more after its last launch but never idle too early. The whole beat waits on a flush cycle, an occupied direct lane, lane
 0 having no victim, no staging room, or lane 0 waiting for its wave's backlog.
 Lane 1 may wait alone and is then looked up alone.
 
-The victim comes from a candidate register of one offer per group of eight
-entries. A group keeps its offer until a lane takes or hits it, and at use a
+The victim comes from a candidate register of four offers, one from each
+group of entries with the same two low bits of their number. A group keeps its offer until a lane takes or hits it, and at use a
 candidate counts only if that cycle's registered state still shows it FREE, or
 HELD with count zero, and no lane hits it. Surviving candidates are ordered by
 age. A miss allocates an entry, which is picked for a memory read in the next
@@ -156,8 +158,9 @@ launch-field macros, and its entry is HELD from the cycle after.
 
 In the slot cycle the park head and the direct lanes take the two launch
 slots. The park head goes first unless a direct invoke of its wave waits. A
-slot with an entry reads its lane's launch-field macro and drops the entry's
-count, and a drained park invoke drops its wave's parked count. Packets enter
+slot with an entry reads its lane's launch-field macro and registers the
+entry's release, which drops the count in the next cycle, and a drained park
+invoke drops its wave's parked count. Packets enter
 a three-beat output queue, since ``launch_ready`` only moves that queue and the
 slot is two cycles ahead of it.
 

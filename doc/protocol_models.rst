@@ -48,7 +48,9 @@ state, and then all of the state is written. It holds these tables:
 - the two-entry staging buffer and the park FIFO, with the staging buffer's
   room judged after its write of the cycle;
 - the parked count of each wave;
-- two launch slots shared by the park head and the direct lanes.
+- two launch slots shared by the park head and the direct lanes, and the
+  registered release of each slot, which drops its entry's count a cycle
+  later.
 
 Only the stalls and bypasses of the plan are in it. A wait of lane 0 holds
 lane 1 and the pair commits nothing. Lane 1 may wait alone and is then looked
@@ -102,8 +104,8 @@ Properties
        hit in the same cycle.
      - rule guard
      - assertion
-   * - Each count equals the invokes that name the entry, and never goes
-       below zero.
+   * - Each count equals the invokes that name the entry plus the launches
+       whose drop is still registered, and never goes below zero.
      - invariant, assertion
      - invariant, assertion
    * - Each wave's parked count equals its parked invokes.
@@ -159,8 +161,8 @@ other work running.
      - 9
      - no error
    * - pipeline model
-     - 985,583
-     - 137
+     - 1,802,036
+     - 262
      - no error
 
 ``run.sh variants`` then clears each rule in turn and injects a few faults, and

@@ -1,5 +1,4 @@
-# Macro clock buffers on ungated taps of the built tree, and the clock gates' tree delayed to the
-# register leaves
+# Macro clock buffers and clock gates on ungated taps of the built tree
 
 set block [ord::get_db_block]
 
@@ -101,80 +100,29 @@ dict for {key pins} $groups {
   utl::info FLW 975 "clock_macro_$index drives [llength $pins] pins of $key from [[lindex $best 1] getName]."
   incr index
 }
+# Clock gates
+# Each gate's clock pin joins the net that feeds the nearest ungated leaf buffer, so that the gate
+# stands in for a leaf buffer and its registers are clocked with the others.
+foreach name $::gate_clock_pins {
+  set gate [$block findInst $name]
+  lassign [$gate getLocation] x y
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign [[lindex $leaf 0] getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  [$gate findITerm CLK] connect [lindex $best 1]
+}
+utl::info FLW 977 "[llength $::gate_clock_pins] clock gates on ungated taps."
 global_connect
 detailed_placement
 
-# Clock gates' tree
-# The tree builder clocks the gates from a shallower tree of their own and does not balance it
-# against the registers' deeper one, so the registers behind a gate are clocked early and the
-# gates' enables late. Buffers between the branch net and that tree's root delay it until the
-# registers behind the gates are clocked with the others.
-proc mean_latency {pins} {
-  set total 0.0
-  set count 0
-  foreach pin $pins {
-    set vertex [lindex [[sta::get_port_pin_error pin $pin] vertices] 0]
-    set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
-    if {$path ne "NULL"} {
-      set total [expr {$total + [$path arrival] * 1e12}]
-      incr count
-    }
-  }
-  if {$count == 0} {
-    utl::error FLW 979 "No clock arrival at the registers to balance."
-  }
-  return [expr {$total / $count}]
-}
-
-set gated_pins {}
-set ungated_pins {}
-foreach leaf $leaves {
-  foreach iterm [[[[lindex $leaf 0] findITerm Y] getNet] getITerms] {
-    if {[$iterm isInputSignal] && [string match *DFF* [[[$iterm getInst] getMaster] getName]] ||
-        [$iterm isInputSignal] && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
-      lappend ungated_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-  }
-}
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend gated_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-      }
-    }
-  }
-}
-
-set branch [$block findNet clock_branch_net]
-set gate_root ""
-foreach iterm [$branch getITerms] {
-  if {[$iterm isInputSignal] && ![string match *_regs* [[[[$iterm getInst] findITerm Y] getNet] getName]]} {
-    set gate_root [$iterm getInst]
-  }
-}
-set_propagated_clock [all_clocks]
+# The cloned gates' enables now have a fanout of up to 40.
 estimate_parasitics -placement
-sta::worst_slack_cmd max
-set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set lateness [expr {[mean_latency $ungated_pins] - [mean_latency $gated_pins]}]
-utl::info FLW 977 "Gated registers [format %.1f $lateness] ps ahead of the others."
-for {set stage 0} {$stage < 12 && $lateness > 10.0} {incr stage} {
-  set input [$gate_root findITerm A]
-  set upstream [$input getNet]
-  set buffer [odb::dbInst_create $block $delay_master clock_gate_delay_$stage]
-  $buffer setLocation {*}[$gate_root getLocation]
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block clock_gate_delay_${stage}_net]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $upstream
-  [$buffer findITerm Y] connect $net
-  $input disconnect
-  $input connect $net
-  estimate_parasitics -placement
-  sta::worst_slack_cmd max
-  set lateness [expr {[mean_latency $ungated_pins] - [mean_latency $gated_pins]}]
-  utl::info FLW 978 "clock_gate_delay_$stage: gated registers [format %.1f $lateness] ps ahead."
-}
-global_connect
+repair_design
 detailed_placement

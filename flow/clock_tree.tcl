@@ -30,7 +30,6 @@ utl::info FLW 971 "[llength $::macro_clock_pins] macro clock pins taken off core
 # Clock gates at the leaf level
 # A gate with more registers than a leaf cluster is cloned, one clone for each group of nearby
 # registers, so that every gate drives its registers directly and takes a leaf buffer's place.
-# Its clock pin is then a sink of the tree like a register's, and its enable is captured late.
 set leaf_size 20
 set gate_master [[ord::get_db] findMaster ICGx3_ASAP7_75t_L]
 
@@ -113,6 +112,15 @@ foreach gate $gates {
 }
 utl::info FLW 976 "[llength $gates] clock gates, $clones clones at the leaf level."
 
+# Clock gates leave the tree too, and go back on ungated taps beside the leaf buffers.
+set ::gate_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend ::gate_clock_pins [$inst getName]
+    [$inst findITerm CLK] disconnect
+  }
+}
+
 # Trunk buffers
 # The root sits by the core_clk pin and drives the trunk to the branch buffer at the die centre,
 # which drives every remaining sink and from which the tree builder grows the H-tree. On M6 and
@@ -165,6 +173,6 @@ set ::env(CTS_ARGS) [list \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -root_buf BUFx16f_ASAP7_75t_L \
   -sink_clustering_enable \
-  -sink_clustering_size 40 \
-  -sink_clustering_max_diameter 60 \
+  -sink_clustering_size 24 \
+  -sink_clustering_max_diameter 40 \
   -repair_clock_nets]

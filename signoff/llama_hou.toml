@@ -2,10 +2,14 @@ include = "signoff/llama_hou.limits.toml"
 design = "design.json"
 patience = 4
 
+# another build folder: signoff run ... -D results=build/NAME/flow/results/asap7/llama_hou/base
+[vars]
+results = "build/flow/results/asap7/llama_hou/base"
+
 [files]
-synth = "build/flow/results/asap7/llama_hou/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/llama_hou/base/6_final.odb"
-gds = "build/flow/results/asap7/llama_hou/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -225,6 +225,15 @@ counted over the core, that needs a core of (12,050 + 13,045) / 0.52 =
 (4:3), with a core of 259.7 x 193.7 um, and utilization at the floorplan is
 52.8%.
 
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at the commit that the README names. Its synthesis in run r4
+has 97,241 cells and 12,152 um\ :sup:`2` of standard cells before scan, so
+the outline stays at 264 x 198 um (4:3, long east-west) with the 259.7 x
+193.7 um core, and utilization at the floorplan is 53.0% of the core, against
+the 52% starting target.
+
 .. list-table:: Cells by unit after synthesis (run r2, 40 tracker entries)
    :header-rows: 1
 
@@ -414,6 +423,19 @@ double-width, double-spacing rule from the root buffer to a branch point at
 the die centre, an H-tree to taps over each register group, then the tool's
 leaf clusters. Clock gates sit at the leaf level. ``reg_clk`` has its own small
 tree in the southwest strip.
+
+In the flow (``flow/clock_tree.tcl``, ``flow/clock_balance.tcl``) the root is a
+BUFx24 beside the ``core_clk`` pin and the branch point another BUFx24 at the
+die centre, joined by a 230 um trunk under the double rule. Below the branch
+buffer the tree builder grows the H-tree to leaf buffers of up to 24 registers
+within 40 um. A clock gate with more than 20 registers is cloned, one clone for
+each group of nearby registers, so that every gate drives its registers
+directly. The gates and the macros leave the tree while it is built and then
+join the net that feeds the nearest ungated leaf buffer: a gate stands in for a
+leaf buffer, and each macro, or each stack of two-port macros, gets a BUFx8
+there. Every clock net above the leaf buffers and gates is routed on M6 and M7
+only, by the global router's layer range for clock nets that clock no
+register.
 
 Full scan uses chains 0 to 6 on ``core_clk`` and chain 7 on ``reg_clk``,
 stitched by placement. No chain crosses clocks or ends on a synchronizer's

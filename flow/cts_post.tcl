@@ -10,6 +10,7 @@ estimate_parasitics -placement
 report_clock_skew
 report_clock_latency -clock core_clk
 
-repair_timing_helper
+# Setup only: hold repair here stalled on the scan-in pins at -27.8 ps after 6,659 buffers.
+repair_timing_helper -setup
 detailed_placement
 check_placement -verbose

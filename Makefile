@@ -18,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 .PHONY: all synth floorplan global-place place cts check-floorplan check-floorplan-bad \
 	placed-timing early picture clean-flow model model-variants bench xcheck count-cells \
 	route final check-layout check-layout-bad compliance compliance-bad \
-	scan-shift scan-shift-bad clock-report clock-report-bad signoff checks-bad
+	scan-shift scan-shift-bad clock-report clock-report-bad signoff checks-bad grt-trial
 
 all: global-place
 
@@ -151,6 +151,14 @@ placed-timing:
 	ODB=$(RESULTS)/$(STAGE).odb SDC=constraints/func.sdc FLOW_HOME=$(FLOW_HOME) \
 		openroad -exit -no_init -threads $(NUM_CORES) scripts/placed_timing.tcl > $(REPORTS)/$(STAGE)_timing.rpt
 	grep -E "^(tns|wns|worst slack)" $(REPORTS)/$(STAGE)_timing.rpt
+
+# global route of the clock-tree database with congestion allowed, to judge overflow and timing
+# before a full routing stage
+grt-trial:
+	mkdir -p $(REPORTS)/grt_trial
+	ODB=$(RESULTS)/4_cts.odb OUT=$(REPORTS)/grt_trial FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(CURDIR)/flow \
+		openroad -exit -no_init -threads $(NUM_CORES) scripts/global_route_trial.tcl > $(REPORTS)/grt_trial/grt.log
+	grep -E "^(tns|wns|worst slack)|GRT-0096|Total  " $(REPORTS)/grt_trial/grt.log
 
 early:
 	signoff run signoff/llama_hou.toml --early $(RESULTS)/3_3_place_gp.odb

@@ -102,8 +102,11 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   file delete $spef
   set parasitics "extraction"
 } else {
+  # Clock nets above the leaves may only be routed on M6 and M7, so they are estimated on M6
+  # rather than at the platform's 51 ohm/um clock default.
+  set_wire_rc -clock -layer M6
   estimate_parasitics -placement
-  set parasitics "placement estimate"
+  set parasitics "placement estimate, clock nets above the leaves on M6"
 }
 sta::worst_slack_cmd max
 

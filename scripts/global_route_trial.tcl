@@ -1,0 +1,46 @@
+# Global route of a clock-tree database with congestion allowed, for the overflow map and timing
+# Run as: ODB=4_cts.odb OUT=folder FLOW_HOME=... FLOW_DIR=flow openroad -exit -no_init scripts/global_route_trial.tcl
+
+set platform $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set macros {}
+foreach macro {fakeram7_256x256 fakeregfile_128x64 fakeregfile_64x64} {
+  lappend macros $platform/$macro.lib
+}
+define_corners slow fast
+foreach vt {LVT RVT SLVT} {
+  foreach {corner tag} {slow SS fast FF} {
+    foreach {kind date} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
+      read_liberty -corner $corner [glob $platform/asap7sc7p5t_${kind}_${vt}_${tag}_nldm_${date}.lib*]
+    }
+  }
+}
+foreach corner {slow fast} {
+  foreach library $macros {
+    read_liberty -corner $corner $library
+  }
+}
+
+read_db $::env(ODB)
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+
+# the flow's routing settings
+set ::env(MIN_ROUTING_LAYER) M2
+set ::env(MAX_ROUTING_LAYER) M7
+set_global_routing_layer_adjustment M2-M7 0.25
+source $::env(FLOW_DIR)/global_route_pre.tcl
+
+# Five rounds of congestion repair, then whatever overflow is left is reported.
+global_route -allow_congestion -congestion_iterations 5 -verbose \
+  -congestion_report_file $::env(OUT)/congestion.rpt
+write_db $::env(OUT)/5_1_grt_trial.odb
+
+estimate_parasitics -global_routing
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+report_checks -path_delay max -corner slow -group_path_count 3 -format full_clock_expanded -digits 1
+report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -format end

@@ -86,7 +86,10 @@ and the flow runs.
        balanced in the designed tree; insertion budget by tree level.
      - Clock report after the tree over every ``clk``, ``rclk`` and ``wclk``
        pin at SS and FF; check that no macro clock pin is behind a gate.
-       Still open: the tree has not been built on the design.
+       Run r4 (``make clock-report``): no macro clock pin is behind a gate,
+       but the index stacks are clocked last, 504 ps at SS against 381 to
+       439 ps for the other macros, so the fix is not yet balanced. Still
+       open.
    * - DR-8
      - With the supply pins on M6 and M7 the shader core could only reach the
        grid through its own reserved tracks, and the drop was analysed with a

@@ -3,8 +3,10 @@ Runs
 
 Every run that decided something, with the stage it reached. Setup slack is at
 the SS corner with 5% derates and 30 ps of uncertainty, on ideal clocks
-before the clock tree. Hold is at the FF corner. Overflow and DRC are given
-once a run is routed. Area is the standard-cell area reported by the tool.
+before the clock tree and on the built tree after it. Hold is at the FF
+corner. Overflow is the global router's total after its congestion rounds, and
+DRC the detailed router's count. Area is the standard-cell area reported by
+the tool.
 
 .. list-table::
    :header-rows: 1
@@ -46,4 +48,25 @@ once a run is routed. Area is the standard-cell area reported by the tool.
      - not routed
      - 95,598 placed cells, 53.1% at floorplan
 
-Records: ``r1_trial_placement.rst``, ``r2_outline.rst``, ``r3_ci.rst``.
+   * - r4
+     - frozen RTL (commit 5ae9d71), designed clock tree
+     - clock tree with setup repair (detailed placement: -228.8 ps, -50.0 ns;
+       global route trial: -151.8 ps, -116.9 ns, hold -87.5 ps)
+     - -43.7
+     - -9.3
+     - not repaired
+     - 547 (global route trial)
+     - not routed
+     - 95,412 placed cells
+   * - r5
+     - run r3's placement, the tree of r4 with no repair after it
+     - global route, detailed route stopped in its first pass
+     - -554.3 (global route)
+     - -1,161.6
+     - -133.3
+     - 429
+     - 10,537 at 30% of the first pass
+     - 97,218 cells after the tree
+
+Records: ``r1_trial_placement.rst``, ``r2_outline.rst``, ``r3_ci.rst``,
+``r4_clock_tree.rst``, ``r5_route.rst``.

@@ -10,9 +10,10 @@ Tree trials on run r3's placement
 ---------------------------------
 
 Each trial ran the clock tree stage and read the clock arrivals at SS with
-placement parasitics. The first had the tool's tree below our trunk, with the
-clock gates' nets given to the tree builder. The builder put the 286 gates on
-a shallower tree of their own, and nothing balanced it against the registers.
+placement parasitics. In the first, the clock gates were already cloned to one
+for each group of up to 20 registers, and their clock pins were left to the
+tree builder below our trunk. The builder put the 286 gates on a shallower
+tree of their own, and nothing balanced it against the registers.
 Its own balancing step found no timing paths (``CTS-0179 No paths found for
 pin``, ``inserted 0 delay buffers``), so the registers behind a gate were
 clocked about 150 ps early and the gates' enables were the worst paths. The
@@ -26,9 +27,8 @@ clock report (``make clock-report``) of that trial:
 The tool's tree alone, on a scratch copy of an earlier placement of the design,
 read 686.4 ps and 365.9 ps at SS in the same report.
 
-Three changes followed. The trunk lost its middle repeater, since an Elmore
-estimate of the 230 um double-width M6 wire is under 30 ps. The clock gates
-were cloned to one for each group of up to 20 registers. The gates and the
+Two changes followed. The trunk lost its middle repeater, since an Elmore
+estimate of the 230 um double-width M6 wire is under 30 ps. The gates and the
 macros now leave the tree while it is built and then join the net that feeds
 the nearest ungated leaf buffer, so that a gate stands in for a leaf buffer.
 With leaf clusters of 24 registers, the register clock arrivals read 346 to

@@ -25,16 +25,21 @@ clock report (``make clock-report``) of that trial:
    macros 116.8), macro gate faults 0, reg_clk insertion 98.0 ps, skew 8.0 ps, FAIL
 
 The tool's tree alone, on a scratch copy of an earlier placement of the design,
-read 686.4 ps and 365.9 ps at SS in the same report.
+read 686.4 ps and 365.9 ps at SS in the same report. Both reports estimated
+clock wires at the platform's 51 ohm/um default.
 
-Two changes followed. The trunk lost its middle repeater, since an Elmore
-estimate of the 230 um double-width M6 wire is under 30 ps. The gates and the
-macros now leave the tree while it is built and then join the net that feeds
-the nearest ungated leaf buffer, so that a gate stands in for a leaf buffer.
-With leaf clusters of 24 registers, the register clock arrivals read 346 to
-411 ps at SS, from a timing query of every register's clock pin in that trial
-(the clock report was not run on it). Clusters of 40 within 60 um took one level out of the tree but
-made the leaf stage slower (up to 490 ps), and were not kept.
+The trunk then lost its middle repeater, since an Elmore estimate of the
+230 um double-width M6 wire is under 30 ps. In the next trial a buffer between
+the branch net and the gates' tree delayed it until the registers behind the
+gates were clocked with the others on average. A timing query of every
+register's clock pin read 346 to 411 ps at SS (the clock report was not run on
+that trial). The gates' own inputs were still about 140 ps ahead of the
+registers, since a gate came after its tree's leaf buffer, and their enables
+stayed the worst paths. So the gates and the macros now leave the tree while
+it is built and then join the net that feeds the nearest ungated leaf buffer,
+and a gate stands in for a leaf buffer. Clusters of 40 registers within 60 um
+took one level out of the tree but made the leaf stage slower (up to 490 ps),
+and were not kept.
 
 Run r4
 ------

@@ -432,10 +432,9 @@ within 40 um. A clock gate with more than 20 registers is cloned, one clone for
 each group of nearby registers, so that every gate drives its registers
 directly. The gates and the macros leave the tree while it is built and then
 join the net that feeds the nearest ungated leaf buffer: a gate stands in for a
-leaf buffer, and each macro, or each stack of two-port macros, gets a BUFx8
-there. Every clock net above the leaf buffers and gates is routed on M6 and M7
-only, by the global router's layer range for clock nets that clock no
-register.
+leaf buffer, and each macro gets a BUFx8 there. Every clock net above the
+leaf buffers and gates is routed on M6 and M7 only, by the global router's
+layer range for clock nets that clock no register.
 
 Full scan uses chains 0 to 6 on ``core_clk`` and chain 7 on ``reg_clk``,
 stitched by placement. No chain crosses clocks or ends on a synchronizer's

@@ -52,14 +52,14 @@ foreach inst [$block getInsts] {
 utl::info FLW 974 "[llength $leaves] ungated leaf buffers."
 
 # Macro clock buffers
-# One buffer for each macro, or each stack of same-type macros in one column, beside its clock
-# pins and fed from the net above the nearest ungated leaf buffer, so that it is balanced with
-# the register leaves.
+# One buffer for each macro, beside its clock pins and fed from the net above the nearest
+# ungated leaf buffer, so that it is balanced with the register leaves. One buffer for a stack of
+# two-port macros clocked the stack last, 504 ps at SS against 381 to 439 ps (run r4).
 set groups [dict create]
 foreach pin $::macro_clock_pins {
   lassign $pin name mterm
   set inst [$block findInst $name]
-  dict lappend groups "[[$inst getMaster] getName]_[lindex [$inst getLocation] 0]" [list $inst $mterm]
+  dict lappend groups $name [list $inst $mterm]
 }
 set macro_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 set index 0

@@ -121,10 +121,16 @@ route of run r3's placement under the same tree (run r5, 30 rounds) went from 55
 5 rounds to 88 after 10 and 157 after 15, at about 11 minutes a round, and was
 stopped. Detailed routing of r4 was therefore not started.
 
+The clock layer rule takes part of that. The same trial with clock nets free
+to use M2 to M7 ended at 232 overflows (M6 131, M4 71), with a worst setup
+slack of -224.9 ps and hold of -163.9 ps, so the ~700 clock nets above the
+leaves on M6 and M7 cost about 300 overflows, at the same macro edges. Those
+nets include the taps that now carry the clock gates.
+
 What comes next:
 
-- the bank channels: wider channels or pins spread over more layers at the
-  macro edges, judged with ``make grt-trial``;
+- the bank channels: wider channels, and fewer clock taps and leaf buffers
+  inside them, judged with ``make grt-trial``;
 - the lookup stall from the park's wave counts (the worst setup paths), which
   needs a registered backlog flag, an RTL change with this report as reason;
 - the scan-in hold paths: a delay in each chain link at stitching, instead of

@@ -87,9 +87,10 @@ and the flow runs.
      - Clock report after the tree over every ``clk``, ``rclk`` and ``wclk``
        pin at SS and FF; check that no macro clock pin is behind a gate.
        Run r4 (``make clock-report``): no macro clock pin is behind a gate,
-       but the index stacks are clocked last, 504 ps at SS against 381 to
-       439 ps for the other macros, so the fix is not yet balanced. Still
-       open.
+       but with one buffer for each index stack the stacks were clocked last,
+       504 ps at SS against 381 to 439 ps. Run r6, with a buffer for each
+       macro: 381 to 463 ps, the index macros still last, 82.6 ps of spread
+       among the macros. Still open.
    * - DR-8
      - With the supply pins on M6 and M7 the shader core could only reach the
        grid through its own reserved tracks, and the drop was analysed with a

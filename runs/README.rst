@@ -68,5 +68,16 @@ the tool.
      - 10,537 at 30% of the first pass
      - 97,218 cells after the tree
 
+   * - r6
+     - r4's placement, a clock buffer for each macro
+     - clock tree with setup repair (global route trial: -165.8 ps, -99.4 ns,
+       hold -78.6 ps)
+     - -43.7
+     - -9.3
+     - not repaired
+     - 242 (global route trial)
+     - not routed
+     - 96,333 cells after the tree
+
 Records: ``r1_trial_placement.rst``, ``r2_outline.rst``, ``r3_ci.rst``,
-``r4_clock_tree.rst``, ``r5_route.rst``.
+``r4_clock_tree.rst``, ``r5_route.rst``, ``r6_macro_clocks.rst``.

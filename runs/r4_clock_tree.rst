@@ -125,7 +125,9 @@ The clock layer rule takes part of that. The same trial with clock nets free
 to use M2 to M7 ended at 232 overflows (M6 131, M4 71), with a worst setup
 slack of -224.9 ps and hold of -163.9 ps, so the ~700 clock nets above the
 leaves on M6 and M7 cost about 300 overflows, at the same macro edges. Those
-nets include the taps that now carry the clock gates.
+nets include the taps that now carry the clock gates. This is one trial
+against another, and run r6 below shows how far a five-round result can move,
+so it gives the scale and not a settled share.
 
 What comes next:
 

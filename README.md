@@ -10,7 +10,7 @@ RTL freeze: the RTL in `rtl/` is frozen as of commit 5ae9d71. A later RTL change
 
 ## Targets and results
 
-The bench, coverage and mutant figures come from a sign-off run of the functional checks (lock, design, bench, mutants, coverage) on the RTL and bench of commit 859b47c, which later commits leave unchanged. The layout figures come from run r4 (the frozen RTL) and run r5 (run r3's placement taken on through routing), recorded in `runs/`.
+The bench, coverage and mutant figures come from a sign-off run of the functional checks (lock, design, bench, mutants, coverage) on the RTL and bench of commit 859b47c, which later commits leave unchanged. The layout figures come from run r4 (the frozen RTL), run r6 (r4's placement with a clock buffer for each macro) and run r5 (run r3's placement taken on towards routing), recorded in `runs/`.
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
@@ -21,14 +21,14 @@ The bench, coverage and mutant figures come from a sign-off run of the functiona
 | testbench runs | all pass | 11 of 11 | sign-off, functional checks | met |
 | coverage | 90% of lines and branches | 99.3% of lines, 99.0% of branches | sign-off, functional checks | met |
 | mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 100% | sign-off, functional checks | met |
-| core clock, SS, 5% OCV, 30 ps | no negative slack | -228.8 ps after detailed placement (ideal clocks), -43.7 ps after the tree and setup repair, -151.8 ps at global route (no repair after the tree beyond setup) | r4 | **not met** |
+| core clock, SS, 5% OCV, 30 ps | no negative slack | -228.8 ps after detailed placement (ideal clocks), -43.7 ps after the tree and setup repair, -151.8 ps at global route (no repair after the tree beyond setup), -165.8 ps in r6 | r4, r6 | **not met** |
 | hold, FF | no negative slack | not repaired (repair after the tree stalled at -27.8 ps on scan-in pins) | r4 | **not met** |
 | placed instances | about 50,000 | 95,412 standard cells, plus taps | r4 | **not met** |
 | outline | 4:3 at 52% starting utilization | 264 x 198 um, 53.0% at floorplan | r4 | met |
 | SLVT share | at most 28% of instances | 0.33% (314 of 96,333 cells after the tree) | r4 | met |
-| core clock insertion and skew | at most 350 ps and 80 ps, SS to FF | SS 504.3 ps and 198.5 ps (registers alone 119.9 ps), TT 383.9 and 147.1, FF 318.7 and 121.6, on placement estimates | r4 | **not met** |
-| macro clocks behind a gate | none | none | r4 | met |
-| global route overflow | none | 547 after five congestion rounds (M6 417, M4 92) | r4 | **not met** |
+| core clock insertion and skew | at most 350 ps and 80 ps, SS to FF | SS 463.4 ps and 157.6 ps (registers alone 119.9 ps), TT 359.0 and 122.2, FF 303.0 and 105.9, on placement estimates | r6 | **not met** |
+| macro clocks behind a gate | none | none | r6 | met |
+| global route overflow | none | 242 after five congestion rounds (M6 170), 547 on r4 | r6 | **not met** |
 | scan chains | every chain shifts | 8 of 8 chains flushed (2,011 to 88 flops) | r4, placed | met |
 | static IR drop | 2.5% per rail, sources on M8 | not analysed (no routed database) | | open |
 | compliance report (trunk layers, reserved M7, padding) | no trunk wire off M6/M7, none on reserved tracks, no padding violation | not run: no routed database (the script fails, as it must, on a placed one) | | open |
@@ -47,8 +47,8 @@ Done:
 
 Open:
 - Timing. After the tree and setup repair the worst paths run from the park's wave counts through the lookup stall into every lookup-stage register enable and clock gate enable (-43.7 ps at the worst, 1,998 failing endpoints). Hold is not repaired: the repair after the tree stalled on scan-in pins, which need a delay in the chain links rather than buffer by buffer repair.
-- Routing. The global route of r4 leaves an overflow of 547 after five congestion rounds, most of it horizontal and on M6, at the pin edges of the bank macros in the south band. Detailed routing of the frozen RTL, the GDS, the IR drop, the compliance report on a routed database and a whole sign-off run in both modes are still to come. Run r5 took run r3's older placement through the same tree into detailed routing to see the load, and was stopped in the first pass.
-- The clock tree misses its targets: 504.3 ps of insertion and 198.5 ps of skew at SS on placement estimates. The index macro stacks are clocked last, a clock gate's input runs a gate delay ahead of its registers, and the registers alone spread over 119.9 ps.
+- Routing. The global route trials leave an overflow of 242 (r6) to 547 (r4) after five congestion rounds, most of it horizontal and on M6, at the pin edges of the bank macros in the south band. Detailed routing of the frozen RTL, the GDS, the IR drop, the compliance report on a routed database and a whole sign-off run in both modes are still to come. Run r5 took run r3's older placement through the same tree into detailed routing to see the load, and was stopped in the first pass.
+- The clock tree misses its targets: 463.4 ps of insertion and 157.6 ps of skew at SS on placement estimates (run r6). The index macros are clocked last, a clock gate's input runs a gate delay ahead of its registers, and the registers alone spread over 119.9 ps.
 - The design has about twice the planned 50,000 instances. No accepted tracker size reaches the target (87,689 cells at 32 entries), and the tracker stays at the planned 40, as `doc/plan.rst` explains.
 - Review items DR-8 and R-7 (the drop with sources on M8) have no run yet, and DR-7 has the clock report of r4 (`doc/design_review.rst`).
 - Clock gating is explicit only: `hou_clock_gate` on the tracker's entry keys and lookup queue and on the configuration registers. Yosys's clock-gate inference is not used.

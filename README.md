@@ -41,16 +41,16 @@ Done:
 - The whole RTL at full size (`rtl/`), frozen, with the eleven macros behind wrappers and the project's own models of the three macro types (`models/`).
 - The self-checking testbench and reference model (`tb/`, directed cases in `tests/cases/`), eleven runs, with the sustained workload giving the rate and latency figures above, and coverage above 99% of lines and branches.
 - Constraints for both modes (`constraints/`), and the flow (`flow/`, `Makefile`): designed macro placement, pins by interface and side, the power grid with M8 supply pins and narrow M7 straps between reserved tracks, routing obstructions on one M7 track in four, padding before every legalization, scan flops and eight chains stitched by placement.
-- The designed `core_clk` tree (`flow/clock_tree.tcl`, `flow/clock_balance.tcl`): root by the pin, a double-width M6/M7 trunk to the die centre, the tool's H-tree below it, clock gates cloned to the leaf level, each macro or macro stack on its own buffer from an ungated tap, and every clock net above the leaves routed on M6 and M7.
-- The project's own checks, each run once on a bad input that must fail (`make checks-bad`): `make check-floorplan` (floorplan and scan targets), `make check-layout` (SLVT share, placed instances), `make clock-report` (insertion and skew over every `core_clk` sink at SS, TT and FF, and no macro clock behind a gate), `make scan-shift` (every chain flushed in Icarus on the layout netlist), `make compliance` (clock-trunk wirelength by layer, wires on reserved M7 tracks, padding) and `make xcheck` (four-state power-up run).
+- The designed `core_clk` tree (`flow/clock_tree.tcl`, `flow/clock_balance.tcl`): root by the pin, a double-width M6/M7 trunk to the die centre, the tool's H-tree below it, clock gates cloned to the leaf level, each macro on its own buffer from an ungated tap, and every clock net above the leaves routed on M6 and M7.
+- The project's own checks, each seen to fail on its bad input (the `-bad` targets, together `make checks-bad`): `make check-floorplan` (floorplan and scan targets), `make check-layout` (SLVT share, placed instances), `make clock-report` (insertion and skew over every `core_clk` sink at SS, TT and FF, and no macro clock behind a gate), `make scan-shift` (every chain flushed in Icarus on the layout netlist), `make compliance` (clock-trunk wirelength by layer, wires on reserved M7 tracks, padding) and `make xcheck` (four-state power-up run).
 - CI (`.ci/run`): lock, design, bench, mutants and coverage sign-off, the flow through global placement with its own stops, early sign-off on the placed database, and the floorplan and scan check with its failing case.
 
 Open:
-- Timing. After the tree and setup repair the worst paths run from the park's wave counts through the lookup stall into every lookup-stage register enable and clock gate enable (-43.7 ps at the worst, 1,998 failing endpoints). Hold is not repaired: the repair after the tree stalled on scan-in pins, which need a delay in the chain links rather than buffer by buffer repair.
+- Timing. After the tree and setup repair the worst paths run from the park's wave counts through the lookup stall into every lookup-stage register enable and clock gate enable (-43.7 ps at the worst, about 2,000 failing endpoints). Hold is not repaired: the repair after the tree stalled on scan-in pins, which need a delay in the chain links rather than buffer by buffer repair.
 - Routing. The global route trials leave an overflow of 242 (r6) to 547 (r4) after five congestion rounds, most of it horizontal and on M6, at the pin edges of the bank macros in the south band. Detailed routing of the frozen RTL, the GDS, the IR drop, the compliance report on a routed database and a whole sign-off run in both modes are still to come. Run r5 took run r3's older placement through the same tree into detailed routing to see the load, and was stopped in the first pass.
 - The clock tree misses its targets: 463.4 ps of insertion and 157.6 ps of skew at SS on placement estimates (run r6). The index macros are clocked last, a clock gate's input runs a gate delay ahead of its registers, and the registers alone spread over 119.9 ps.
 - The design has about twice the planned 50,000 instances. No accepted tracker size reaches the target (87,689 cells at 32 entries), and the tracker stays at the planned 40, as `doc/plan.rst` explains.
-- Review items DR-8 and R-7 (the drop with sources on M8) have no run yet, and DR-7 has the clock report of r4 (`doc/design_review.rst`).
+- Review items DR-8 and R-7 (the drop with sources on M8) have no run yet, and DR-7 has the clock reports of r4 and r6 (`doc/design_review.rst`).
 - Clock gating is explicit only: `hou_clock_gate` on the tracker's entry keys and lookup queue and on the configuration registers. Yosys's clock-gate inference is not used.
 - CI takes about 40 minutes against an aim of 20, most of it the flow through global placement.
 - Stage targets follow file dates, so a fresh checkout rebuilds every stage.

@@ -24,6 +24,21 @@ proc ungated_tap {leaf} {
   return ""
 }
 
+# The tap of the ungated leaf buffer nearest to a point.
+proc nearest_tap {leaves x y} {
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign [[lindex $leaf 0] getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  return [lindex $best 1]
+}
+
 # Leaf buffers of the ungated tree
 set leaves {}
 foreach inst [$block getInsts] {
@@ -74,30 +89,21 @@ dict for {key pins} $groups {
   set x [expr {$x / [llength $pins]}]
   set y [expr {$y / [llength $pins]}]
 
-  set best ""
-  set best_distance 0
-  foreach leaf $leaves {
-    lassign [[lindex $leaf 0] getLocation] leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
-    }
-  }
+  set tap [nearest_tap $leaves $x $y]
 
   set buffer [odb::dbInst_create $block $macro_master clock_macro_$index]
   set orientation [[lindex $pins 0 0] getOrient]
   set offset [expr {$orientation eq "MY" ? 2000 : -2000}]
   $buffer setLocation [expr {$x + $offset}] $y
   $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect [lindex $best 1]
+  [$buffer findITerm A] connect $tap
   set net [odb::dbNet_create $block clock_macro_${index}_net]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   foreach pin $pins {
     [[lindex $pin 0] findITerm [lindex $pin 1]] connect $net
   }
-  utl::info FLW 975 "clock_macro_$index drives [llength $pins] pins of $key from [[lindex $best 1] getName]."
+  utl::info FLW 975 "clock_macro_$index drives [llength $pins] pins of $key from [$tap getName]."
   incr index
 }
 # Clock gates
@@ -106,17 +112,7 @@ dict for {key pins} $groups {
 foreach name $::gate_clock_pins {
   set gate [$block findInst $name]
   lassign [$gate getLocation] x y
-  set best ""
-  set best_distance 0
-  foreach leaf $leaves {
-    lassign [[lindex $leaf 0] getLocation] leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
-    }
-  }
-  [$gate findITerm CLK] connect [lindex $best 1]
+  [$gate findITerm CLK] connect [nearest_tap $leaves $x $y]
 }
 utl::info FLW 977 "[llength $::gate_clock_pins] clock gates on ungated taps."
 global_connect

@@ -1,24 +1,7 @@
 # Global route of a clock-tree database with congestion allowed, for the overflow map and timing
 # Run as: ODB=4_cts.odb OUT=folder FLOW_HOME=... FLOW_DIR=flow openroad -exit -no_init scripts/global_route_trial.tcl
 
-set platform $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set macros {}
-foreach macro {fakeram7_256x256 fakeregfile_128x64 fakeregfile_64x64} {
-  lappend macros $platform/$macro.lib
-}
-define_corners slow fast
-foreach vt {LVT RVT SLVT} {
-  foreach {corner tag} {slow SS fast FF} {
-    foreach {kind date} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
-      read_liberty -corner $corner [glob $platform/asap7sc7p5t_${kind}_${vt}_${tag}_nldm_${date}.lib*]
-    }
-  }
-}
-foreach corner {slow fast} {
-  foreach library $macros {
-    read_liberty -corner $corner $library
-  }
-}
+source scripts/read_libraries.tcl
 
 read_db $::env(ODB)
 set ::clock_tree_built 1

@@ -63,9 +63,9 @@ Required tools: the machine's `signoff` command, which is the project's sign-off
 | command | what it does | time on 4 to 8 threads |
 |---|---|---|
 | `bash .ci/run` | everything CI checks | about 40 min |
-| `make bench` | lock, design, bench, mutants and coverage sign-off | about 12 min |
+| `make bench` | lock, design, bench, mutants and coverage sign-off | about 15 min |
 | `make synth`, `make floorplan`, `make global-place`, `make place` | the flow stages, under `build/flow` | 10, 7, 20 and 18 min |
-| `make cts` | the designed clock tree and setup repair | 30 min |
+| `make cts` | the designed clock tree and setup repair | 36 min |
 | `make grt-trial` | global route of the clock-tree database with congestion allowed: overflow by layer and timing | 25 min |
 | `make route`, `make final` | global and detailed routing, fill, the final database and GDS | not yet run to the end |
 | `make signoff` | every stage, the whole sign-off run and the own checks | not yet run to the end |

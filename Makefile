@@ -5,6 +5,7 @@ WORK_HOME ?= $(CURDIR)/build/flow
 NUM_CORES ?= 4
 RESULTS = $(WORK_HOME)/results/asap7/llama_hou/base
 REPORTS = $(WORK_HOME)/reports/asap7/llama_hou/base
+LOGS = $(WORK_HOME)/logs/asap7/llama_hou/base
 
 # DFFHQx4 has no scan twin, and the platform sets its own list, so the whole list goes on the command line.
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
@@ -18,51 +19,81 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 .PHONY: all synth floorplan global-place place cts check-floorplan check-floorplan-bad \
 	placed-timing early picture clean-flow model model-variants bench xcheck count-cells \
 	route final check-layout check-layout-bad compliance compliance-bad \
-	scan-shift scan-shift-bad clock-report clock-report-bad signoff checks-bad grt-trial
+	scan-shift scan-shift-bad clock-report clock-report-bad signoff checks-bad grt-trial \
+	stamps-sync stamps-status stamps-record stamps-bad
 
 all: global-place
+
+# stage stamps
+# Before any stage runs, the results of stages whose inputs are unchanged are touched in flow
+# order, and those from the first changed stage on are removed. A dry run dates them back instead,
+# so that it shows the same stages and loses nothing.
+STAMPS = python3 scripts/stage_stamps.py --results $(RESULTS) --logs $(LOGS) \
+	--setting 'synth:DONT_USE_CELLS=$(SYNTH_DONT_USE_CELLS)' --setting 'floorplan:DONT_USE_CELLS=$(DONT_USE_CELLS)'
+
+stamps-sync:
+	+$(STAMPS) sync $(if $(findstring n,$(firstword -$(MAKEFLAGS))),--keep)
+
+stamps-status:
+	$(STAMPS) status
+
+# Results built without stamps are taken as made from the inputs as they are now, for the stages
+# named, for example make stamps-record RECORD="synth floorplan".
+stamps-record:
+	$(foreach stage,$(RECORD),$(STAMPS) record --now $(stage) &&) true
+
+# The stamps on a copy of the inputs, with one hook touched, which must leave every stage fresh,
+# and then changed by one byte, which must make the clock tree and every later stage stale.
+stamps-bad:
+	python3 scripts/stage_stamps.py selftest
 
 # synthesis
 # SLVT is kept out of mapping, so that only timing repair can use it against its 28% share. Later
 # stages take the netlist as it is, so that they never synthesize again without that setting.
-synth:
-	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS) *_ASAP7_75t_SL" synth
+SYNTH_DONT_USE_CELLS = $(DONT_USE_CELLS) *_ASAP7_75t_SL
+
+synth: stamps-sync
+	+$(ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE_CELLS)" synth
+	$(STAMPS) record synth
 
 AFTER_SYNTH = $(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-# ORFS knows only some of the hooks, so a stage whose other hooks changed is removed and runs again.
-$(RESULTS)/2_1_floorplan.odb: flow/floorplan_post.tcl flow/scan_replace.tcl flow/check_constraints.tcl \
-		constraints/func.sdc constraints/shift.sdc
-$(RESULTS)/2_2_floorplan_macro.odb: flow/macros_post.tcl flow/checks.tcl
-$(RESULTS)/2_4_floorplan_pdn.odb: flow/pdn_post.tcl flow/checks.tcl
-$(RESULTS)/3_3_place_gp.odb: flow/padding.tcl flow/global_place_post.tcl flow/scan_stitch.tcl flow/checks.tcl
-$(RESULTS)/3_5_place_dp.odb: flow/padding.tcl flow/detail_place_post.tcl flow/checks.tcl
-$(RESULTS)/4_1_cts.odb: flow/padding.tcl flow/clock_tree.tcl flow/clock_balance.tcl flow/cts_post.tcl constraints/func.sdc
-$(RESULTS)/5_1_grt.odb: flow/padding.tcl flow/global_route_pre.tcl
-$(RESULTS)/5_2_route.odb: flow/padding.tcl
-$(RESULTS)/%.odb:
-	rm -f $@
-
 # floorplan: outline, pins, scan flops, macros, taps, power grid, reserved tracks
-floorplan: synth $(RESULTS)/2_1_floorplan.odb $(RESULTS)/2_2_floorplan_macro.odb $(RESULTS)/2_4_floorplan_pdn.odb
-	$(AFTER_SYNTH) floorplan
+floorplan: synth
+	+$(AFTER_SYNTH) floorplan
+	$(STAMPS) record floorplan
 
 # placement through global placement, which CI runs
-global-place: floorplan $(RESULTS)/3_3_place_gp.odb
-	$(AFTER_SYNTH) $(RESULTS)/3_3_place_gp.odb
+global-place: floorplan
+	+$(AFTER_SYNTH) $(RESULTS)/3_3_place_gp.odb
+	$(STAMPS) record global-place
 
-place: global-place $(RESULTS)/3_5_place_dp.odb
-	$(AFTER_SYNTH) place
+place: global-place
+	+$(AFTER_SYNTH) place
+	$(STAMPS) record place
 
-cts: place $(RESULTS)/4_1_cts.odb
-	$(AFTER_SYNTH) cts
+cts: place
+	+$(AFTER_SYNTH) cts
+	$(STAMPS) record cts
 
-# global route with its repairs, then detailed route, fill, the final database and the GDS
-route: cts $(RESULTS)/5_1_grt.odb $(RESULTS)/5_2_route.odb
-	$(AFTER_SYNTH) route
+# Global route with its repairs is the project's own stage (flow/global_route.tcl says why); the
+# flow then routes in detail and fills. The cts target writes 4_cts.odb, and its empty rule lets a
+# dry run go on while it is missing.
+$(RESULTS)/4_cts.odb:
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb
+	mkdir -p $(LOGS) $(REPORTS)
+	RESULTS=$(RESULTS) REPORTS=$(REPORTS) FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(CURDIR)/flow PROJECT_DIR=$(CURDIR) \
+		openroad -exit -no_init -threads $(NUM_CORES) flow/global_route.tcl > $(LOGS)/5_1_grt.log
+	$(STAMPS) record global-route
+
+route: cts $(RESULTS)/5_1_grt.odb
+	+$(AFTER_SYNTH) route
+	$(STAMPS) record route
 
 final: route
-	$(AFTER_SYNTH) finish
+	+$(AFTER_SYNTH) finish
+	$(STAMPS) record final
 
 # The whole sign-off run on the final database, then the project's own checks of the targets that
 # it does not measure. Every part runs, and any failure fails the target.
@@ -74,7 +105,7 @@ signoff: final
 	exit $$status
 
 # The own checks on bad inputs, each of which must fail
-checks-bad: check-floorplan-bad check-layout-bad compliance-bad scan-shift-bad clock-report-bad
+checks-bad: check-floorplan-bad check-layout-bad compliance-bad scan-shift-bad clock-report-bad stamps-bad
 
 # checks on the placed database
 check-floorplan:

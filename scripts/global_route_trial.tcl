@@ -15,8 +15,10 @@ set ::env(MAX_ROUTING_LAYER) M7
 set_global_routing_layer_adjustment M2-M7 0.25
 source $::env(FLOW_DIR)/global_route_pre.tcl
 
-# Five rounds of congestion repair, then whatever overflow is left is reported.
-global_route -allow_congestion -congestion_iterations 5 -verbose \
+# Five rounds of congestion repair, then whatever overflow is left is reported. GRT_ARGS adds
+# options, such as -use_cugr for the other router.
+set extra [expr {[info exists ::env(GRT_ARGS)] ? $::env(GRT_ARGS) : ""}]
+global_route -allow_congestion -congestion_iterations 5 -verbose {*}$extra \
   -congestion_report_file $::env(OUT)/congestion.rpt
 write_db $::env(OUT)/5_1_grt_trial.odb
 

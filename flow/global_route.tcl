@@ -1,0 +1,141 @@
+# Global route stage: route the clock-tree database, repair on global-route parasitics, route the
+# changes, and write 5_1_grt.odb and 5_1_grt.sdc for the flow's detailed route.
+# Run from the project folder as:
+#   RESULTS=folder REPORTS=folder FLOW_HOME=... FLOW_DIR=flow openroad -exit -no_init -threads N flow/global_route.tcl
+#
+# The flow's own global route stage cannot carry a route that has overflow left: its incremental
+# route after power recovery stops with GRT-0116. This stage saves a database after the route and
+# after setup repair, so that a later run can start again from there (START=setup or START=hold).
+
+source scripts/read_libraries.tcl
+set results $::env(RESULTS)
+set reports $::env(REPORTS)
+set start [expr {[info exists ::env(START)] ? $::env(START) : "route"}]
+set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 5}]
+
+proc report_stage {title} {
+  puts "== $title"
+  report_tns
+  report_wns
+  report_worst_slack -max
+  report_worst_slack -min
+  report_design_area
+}
+
+# the flow's routing settings and the hooks before global routing
+set ::env(MIN_ROUTING_LAYER) M2
+set ::env(MAX_ROUTING_LAYER) M7
+proc load_stage {odb} {
+  read_db $odb
+  set ::clock_tree_built 1
+  read_sdc $::env(PROJECT_DIR)/constraints/func.sdc
+  set_propagated_clock [all_clocks]
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+  source $::env(FLOW_DIR)/global_route_pre.tcl
+}
+
+# Legalize what the repair moved or added and route the nets that changed.
+proc route_changes {report} {
+  global_route -start_incremental
+  detailed_placement -max_displacement {2000 400}
+  global_route -end_incremental -allow_congestion -congestion_report_file $report
+}
+
+if {$start eq "route"} {
+  load_stage $results/4_cts.odb
+
+  # scan_en, which the functional constraints hold at 0 until here, reaches 14,000 pins. It is
+  # buffered before the route, since the router's rounds slowed to minutes each with it unbuffered.
+  estimate_parasitics -placement
+  repair_design -verbose
+  detailed_placement -max_displacement {2000 400}
+
+  # In run r7 one overflow was left after five rounds, and later rounds took over seven minutes
+  # each, so the detailed router gets what five rounds leave.
+  global_route -allow_congestion -congestion_iterations 5 -verbose \
+    -congestion_report_file $reports/5_1_grt_congestion.rpt
+  write_db $results/5_1_grt_routed.odb
+  estimate_parasitics -global_routing
+  report_stage "after global route"
+  set start setup
+} else {
+  # A saved database holds the guides but not the router's state, so the route is made again.
+  load_stage $results/5_1_grt_[expr {$start eq "setup" ? "routed" : "setup"}].odb
+  global_route -allow_congestion -congestion_iterations 5 -verbose
+  estimate_parasitics -global_routing
+}
+
+if {$start eq "setup"} {
+  repair_design -verbose
+  route_changes $reports/5_1_grt_congestion_repair_design.rpt
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin 0 -repair_tns 10 -verbose
+  route_changes $reports/5_1_grt_congestion_setup.rpt
+  write_db $results/5_1_grt_setup.odb
+  estimate_parasitics -global_routing
+  report_stage "after setup repair"
+}
+
+# Hold
+# Most misses are scan-in pins, short links between neighbours that the clock reaches in the
+# wrong order. repair_timing handled about 40 endpoints a minute on 5,000 of them, so each round
+# here puts one buffer in bulk on every register pin within the margin, and skips a pin whose
+# setup slack could not pay for it. Macro pins are left to repair_timing.
+proc hold_misses {margin} {
+  set report [file join $::env(REPORTS) 5_1_grt_hold.rpt]
+  report_checks -path_delay min -group_path_count 100000 -endpoint_path_count 1 -format end \
+    -slack_max $margin > $report
+  set misses {}
+  set file [open $report]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^(\S+) \((\S+)\)\s+\S+\s+\S+\s+-?[0-9.]+} $line -> pin cell] && [string match *_ASAP7_* $cell]} {
+      lappend misses $pin
+    }
+  }
+  close $file
+  return $misses
+}
+
+set buffer_count 0
+set setup_bound {}
+for {set round 1} {$round <= 10} {incr round} {
+  set misses [hold_misses $hold_margin]
+  utl::info FLW 980 "Hold round $round: [llength $misses] register pins within $hold_margin ps."
+
+  # With global-route parasitics in force, insert_buffer legalizes each new buffer at once, and
+  # that stopped with a floating-point exception inside the placer (pointOffMacro). The buffers
+  # are placed on placement estimates instead and legalized together below.
+  estimate_parasitics -placement
+  set inserted 0
+  foreach name $misses {
+    if {[catch {get_pins $name} pin] || [llength $pin] != 1} {
+      utl::warn FLW 982 "Hold: no single pin $name."
+      continue
+    }
+    if {[get_property $pin slack_max] < 35} {
+      dict set setup_bound $name 1
+      continue
+    }
+    incr buffer_count
+    incr inserted
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
+      -buffer_name hold_$buffer_count -net_name hold_${buffer_count}_net
+  }
+  if {$inserted == 0} {
+    break
+  }
+  route_changes $reports/5_1_grt_congestion_hold.rpt
+  estimate_parasitics -global_routing
+}
+utl::info FLW 981 "Inserted $buffer_count hold buffers; [dict size $setup_bound] pins left for want of setup slack."
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 1 -verbose
+route_changes $reports/5_1_grt_congestion_hold.rpt
+estimate_parasitics -global_routing
+report_stage "after hold repair"
+report_checks -path_delay max -corner slow -group_path_count 3 -format full_clock_expanded -digits 1
+report_checks -path_delay min -corner fast -group_path_count 3 -format full_clock_expanded -digits 1
+check_placement -verbose
+
+write_db $results/5_1_grt.odb
+write_sdc -no_timestamp $results/5_1_grt.sdc

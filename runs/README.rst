@@ -79,5 +79,17 @@ the tool.
      - not routed
      - 96,333 cells after the tree
 
+   * - r7
+     - r6's clock tree, own global route stage with repairs (commit 852842f)
+     - detailed route stopped after two passes, GDS, whole sign-off run
+       (global route: +0.2 ps after setup repair, hold -78.2 ps)
+     - -79.3 (sign-off, extracted)
+     - -17.2
+     - -91.4, not repaired
+     - 81 after five rounds
+     - 9,429 after two passes; 553 shorts at sign-off
+     - 98,008 standard cells
+
 Records: ``r1_trial_placement.rst``, ``r2_outline.rst``, ``r3_ci.rst``,
-``r4_clock_tree.rst``, ``r5_route.rst``, ``r6_macro_clocks.rst``.
+``r4_clock_tree.rst``, ``r5_route.rst``, ``r6_macro_clocks.rst``,
+``r7_route.rst``.

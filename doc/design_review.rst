@@ -101,9 +101,9 @@ and the flow runs.
      - Narrow M7 straps between the reserved tracks and M8 straps as the
        supply pins; the drop analysed with sources on the M8 pins only.
      - The block's abstract with every supply pin reachable from above; the
-       static drop with sources on M8. Still open: the grid with its M8 pins
-       is built and checked for open supplies at every placement, but no drop
-       has been analysed on the design.
+       static drop with sources on M8. Run r7, the sign-off run's drop at
+       the workload's power, fed at the block's M8 pins: 1.65% (11.5 mV) on
+       VDD and 1.74% (12.2 mV) on VSS.
    * - R-1
      - The handle of a traversal object never left the block, so no shader
        could query, invoke or release it, and after 512 objects traversal
@@ -174,7 +174,7 @@ and the flow runs.
      - M7 straps a pair every 6.4 um, M8 straps 1.2 um wide, and M5 straps
        at 1.08 um over the register files; the same estimate then read 9.1
        and 15.2 mV.
-     - Static drop at sign-off. Still open: not yet run on the design.
+     - Static drop at sign-off. Run r7: 11.5 mV on VDD and 12.2 mV on VSS.
    * - R-8
      - The two bank pairs side by side made a 66 um block of macros, and a
        repair buffer placed inside it could not be legalized.

@@ -152,7 +152,12 @@ Whole sign-off run
 
 ``signoff run signoff/llama_hou.toml -D results=build/r7/results/asap7/llama_hou/base --record -j 6``
 on the final database and GDS of r7. The lines below are the tool's own, and
-the items that fail stand in ``signoff/pending``.
+the items that fail stand in ``signoff/pending``. The run did not end. Its
+timing audit of the constraints, which the checks clocks, sdc, constrained
+and exceptions wait for, went through the 1,447 ports one at a time and had
+reached 584 of them at the slow corner of each mode after 50 minutes. It was
+stopped an hour after it began, and those checks, goals, faults, record and
+levels have no verdict. No ``runs/signoff.csv`` was written.
 
 .. code-block:: text
 
@@ -177,6 +182,15 @@ the items that fail stand in ``signoff/pending``.
            fail hold/func/FF: -0.091371 ns (at least 0), addr[0].slot/second_sum[36]$_DFF_P_/QN to addr[0].slot/lookup_key[10]$_DFF_P_/SI; 2739 of 30189 endpoints miss, by 54.68 ns in all
    PASS  corners      11 of 11 items passed, 1273 s
    PASS  macros       15 of 15 items passed, 1482 s
+   PASS  gatesim      22 of 22 items passed, 2605 s
+   PASS  ir           2 of 2 items passed, 2915 s
+   FAIL  routing      3 of 33 items passed, 3853 s
+           fail rules/Lef58EolKeepOut/M2: 2856 in .../routing/violations.txt: ...
+   FAIL  drc          3 of 12 items passed, 4117 s
+           fail rule/M4.S.2: 140 of 'Min. horizontal spacing between M4 : 40nm' at (146.40, 128.46) in llama_hou, ...
+           note: the deck ran on 108 of the die's 540 windows; --seed draws others
+   PASS  mutants      2 of 2 items passed, 4286 s
+   PASS  rtl          6 of 6 items passed, 4360 s
 
 Structure and crossings failed only on items that the configuration did not
 list yet: the memory port's five constant address bits and 192 unread record
@@ -187,4 +201,6 @@ data and read data held by the handshake. Both are now listed in
 (each with its own ``--out``) pass on r7 with them. Setup met on global-route
 parasitics (+0.2 ps) and misses by 79.3 ps after extraction, so the estimate
 at global route is about 80 ps optimistic on this floorplan. Hold and slew
-were not repaired after global route.
+were not repaired after global route. The static drop, fed at the block's M8
+pins at the workload's power, is 1.65% (11.5 mV) on VDD and 1.74% (12.2 mV)
+on VSS, within the 2.5% of DR-8.

@@ -2,15 +2,15 @@
 
 Llama-HOU is the hit-object and deferred-invoke unit of a ray-tracing shader core. It holds up to 512 hit objects, written by the traversal unit at one a cycle, lets shaders query, modify, construct and release them through a 128-bit request port, and turns pairs of deferred invokes into shader launches. A 40-entry refetch tracker fetches each invoke's shader-table record once and shares it between every invoke that needs it, and a park FIFO keeps launches in order within each wave while records are fetched. The block is one flat design, `llama_hou`, on ASAP7 at 900 MHz at the SS corner, with eleven SRAM macros, under three manufacturability rules: clock trunks on M6 and M7 only, one M7 track in four reserved, and one site of padding beside every cell with six or more signal pins.
 
-<img src="runs/r4_cts.png" width="480" alt="llama_hou after the clock tree, run r4">
+<img src="runs/r7_route.png" width="480" alt="llama_hou after detailed routing, run r7">
 
-The block is **not signed off**. The RTL is frozen, and the RTL, testbench, constraints and the flow through the designed clock tree and a trial global route run at full size. The global route does not converge yet, and detailed routing, the GDS and a whole sign-off run have not been completed, and timing, the cell count and the clock tree's insertion delay miss their targets, as listed below.
+The block is **not signed off**. The frozen RTL has been taken through the designed clock tree, global and detailed routing to a GDS, and the whole sign-off run was started on it (run r7). Every check but the timing audit of the constraints (clocks, sdc, constrained, exceptions) and those that follow it (goals, faults, record, levels) reached its verdict, and the failures are listed below and in `signoff/pending`. The audit was still running an hour after it began when the run was stopped. The detailed route was stopped after its second pass and leaves thousands of routing violations and shorts, setup and hold are not met, and the clock tree and the cell count miss their targets.
 
 RTL freeze: the RTL in `rtl/` is frozen as of commit 5ae9d71. A later RTL change needs a reason from a report, a review row or a failing test, named in its commit.
 
 ## Targets and results
 
-The bench, coverage and mutant figures come from a sign-off run of the functional checks (lock, design, bench, mutants, coverage) on the RTL and bench of commit 859b47c, which later commits leave unchanged. The layout figures come from run r4 (the frozen RTL), run r6 (r4's placement with a clock buffer for each macro) and run r5 (run r3's placement taken on towards routing), recorded in `runs/`.
+The bench figures come from the sign-off run of run r7 (commit 852842f's flow on the RTL and bench of the freeze), and the coverage and mutant figures from the functional sign-off run on the same RTL and bench (commit 859b47c), whose checks r7's run passed again. The layout figures come from run r7, the frozen RTL routed to GDS from run r6's clock tree. `runs/` holds the run records.
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
@@ -18,21 +18,23 @@ The bench, coverage and mutant figures come from a sign-off run of the functiona
 | launch rate, held records | 200 per 100 cycles | 200 | bench workload | met |
 | held-record invoke to `launch_valid` | at most 12 cycles | 9 | bench workload | met |
 | launch rate after a miss burst | two a cycle again | 200 (182 during the burst) | bench | met |
-| testbench runs | all pass | 11 of 11 | sign-off, functional checks | met |
+| testbench runs | all pass | 15 of 15 items | r7 sign-off | met |
 | coverage | 90% of lines and branches | 99.3% of lines, 99.0% of branches | sign-off, functional checks | met |
 | mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 100% | sign-off, functional checks | met |
-| core clock, SS, 5% OCV, 30 ps | no negative slack | -228.8 ps after detailed placement (ideal clocks), -43.7 ps after the tree and setup repair, -151.8 ps at global route (no repair after the tree beyond setup), -165.8 ps in r6 | r4, r6 | **not met** |
-| hold, FF | no negative slack | not repaired (repair after the tree stalled at -27.8 ps on scan-in pins) | r4 | **not met** |
-| placed instances | about 50,000 | 95,412 standard cells, plus taps | r4 | **not met** |
+| core clock, SS, 5% OCV, 30 ps | no negative slack | -79.3 ps, 725 of 30,188 endpoints (TNS -17.2 ns) after extraction; +0.2 ps at global route after repair | r7 sign-off | **not met** |
+| hold, SS to FF | no negative slack | -91.4 ps at FF, 2,739 endpoints (-54.7 ns), mostly scan-in pins; not repaired | r7 sign-off | **not met** |
+| slew | Liberty and SDC limits | 1,752 pins over 320 ps at SS (worst 435 ps) | r7 sign-off | **not met** |
+| placed instances | about 50,000 | 98,008 standard cells, plus taps and fill | r7 | **not met** |
 | outline | 4:3 at 52% starting utilization | 264 x 198 um, 53.0% at floorplan | r4 | met |
-| SLVT share | at most 28% of instances | 0.33% (314 of 96,333 cells after the tree) | r4 | met |
-| core clock insertion and skew | at most 350 ps and 80 ps, SS to FF | SS 463.4 ps and 157.6 ps (registers alone 119.9 ps), TT 359.0 and 122.2, FF 303.0 and 105.9, on placement estimates | r6 | **not met** |
-| macro clocks behind a gate | none | none | r6 | met |
-| global route overflow | none | 242 after five congestion rounds (M6 170), 547 on r4 | r6 | **not met** |
-| scan chains | every chain shifts | 8 of 8 chains flushed (2,011 to 88 flops) | r4, placed | met |
-| static IR drop | 2.5% per rail, sources on M8 | not analysed (no routed database) | | open |
-| compliance report (trunk layers, reserved M7, padding) | no trunk wire off M6/M7, none on reserved tracks, no padding violation | not run: no routed database (the script fails, as it must, on a placed one) | | open |
-| sign-off | SIGNOFF PASS | whole run not made | | open |
+| SLVT share | at most 28% of instances | 0.83% (816 of 98,008 cells) | r7 | met |
+| core clock insertion and skew | at most 350 ps and 80 ps, SS to FF | SS 498.5 ps and 195.1 ps (registers alone 161.0 ps), TT 400.3 and 163.3, FF 350.1 and 151.0, extracted | r7 | **not met** |
+| macro clocks behind a gate | none | none | r7 | met |
+| global route overflow | none before detailed routing | 81 after five congestion rounds (M6 53, M4 27); 0 when the repaired database was routed again | r7 | **not met** |
+| detailed route | no violation, no short | 9,429 violations after two passes (stopped), 553 shorts at sign-off | r7 | **not met** |
+| scan chains | every chain shifts | 8 of 8 chains flushed on the final netlist (2,011 to 88 flops) | r7 | met |
+| static IR drop | 2.5% per rail, sources on M8 | VDD 1.65% (11.5 mV), VSS 1.74% (12.2 mV), fed at the M8 supply pins at the workload's power | r7 sign-off | met |
+| compliance report (trunk layers, reserved M7, padding) | no trunk wire off M6/M7, none on reserved tracks, no padding violation | 118.4 um of trunk wire off M6/M7 (pin access outside cell outlines), 0 on reserved tracks, 0 padding violations | r7 | **not met** |
+| sign-off | SIGNOFF PASS | 16 checks passed and 7 failed (structure and crossings on items since listed, lvs, electrical, slack, routing, drc); the constraint audit and the checks after it did not end | r7 | **not met** |
 
 ## What is done and what is open
 
@@ -44,17 +46,23 @@ Done:
 - The designed `core_clk` tree (`flow/clock_tree.tcl`, `flow/clock_balance.tcl`): root by the pin, a double-width M6/M7 trunk to the die centre, the tool's H-tree below it, clock gates cloned to the leaf level, each macro on its own buffer from an ungated tap, and every clock net above the leaves routed on M6 and M7.
 - The project's own checks, each seen to fail on its bad input (the `-bad` targets, together `make checks-bad`): `make check-floorplan` (floorplan and scan targets), `make check-layout` (SLVT share, placed instances), `make clock-report` (insertion and skew over every `core_clk` sink at SS, TT and FF, and no macro clock behind a gate), `make scan-shift` (every chain flushed in Icarus on the layout netlist), `make compliance` (clock-trunk wirelength by layer, wires on reserved M7 tracks, padding) and `make xcheck` (four-state power-up run).
 - CI (`.ci/run`): lock, design, bench, mutants and coverage sign-off, the flow through global placement with its own stops, early sign-off on the placed database, and the floorplan and scan check with its failing case.
+- The project's own global route stage (`flow/global_route.tcl`): `scan_en` buffered before routing, five congestion rounds with less layer adjustment on M5 to M7, and slew and setup repair on global-route parasitics, which met setup at global route in run r7.
+- Run r7: the frozen RTL routed to GDS, and the whole sign-off run in both modes at SS, TT and FF made on it up to the constraint audit (`runs/r7_route.rst`). The crossings of the register port and the memory port's constant and unread bits are now listed in `signoff/llama_hou.toml`, and those two checks pass on r7 with them.
+- Flow stages are redone when the content of their inputs changes (`scripts/stage_stamps.py`, below).
 
 Open:
-- Timing. After the tree and setup repair the worst paths run from the park's wave counts through the lookup stall into every lookup-stage register enable and clock gate enable (-43.7 ps at the worst, about 2,000 failing endpoints). Hold is not repaired: the repair after the tree stalled on scan-in pins, which need a delay in the chain links rather than buffer by buffer repair.
-- Routing. The global route trials leave an overflow of 242 (r6) to 547 (r4) after five congestion rounds, most of it horizontal and on M6, at the pin edges of the bank macros in the south band. Detailed routing of the frozen RTL, the GDS, the IR drop, the compliance report on a routed database and a whole sign-off run in both modes are still to come. Run r5 took run r3's older placement through the same tree into detailed routing to see the load, and was stopped in the first pass.
-- The clock tree misses its targets: 463.4 ps of insertion and 157.6 ps of skew at SS on placement estimates (run r6). The index macros are clocked last, a clock gate's input runs a gate delay ahead of its registers, and the registers alone spread over 119.9 ps.
+- Routing. The detailed route of r7 was stopped after its second pass (9,429 violations; the full route was heading for three hours or more at 40 GB), so sign-off finds 553 shorts, one of them between VDD and VSS, and the routing and DRC checks fail. The next run needs the full route, on a database whose global route has no overflow: r7's repaired database routed again gave none.
+- Setup: -79.3 ps at SS after extraction (725 endpoints), against +0.2 ps on global-route parasitics. The worst path runs from a bank's `read_hit` into the shader pipeline's response data.
+- Hold is not repaired in r7 (-91.4 ps at FF, 2,739 endpoints, mostly scan-in pins). `repair_timing -hold` handled about 35 endpoints a minute, so the global route stage now puts hold buffers in bulk; that step has not yet run to its end (see the run record).
+- Slew: 1,752 pins over 320 ps at SS. `scan_in[4]` and `scan_in[7]` meet logic with no buffer.
+- The clock tree misses its targets: 498.5 ps of insertion and 195.1 ps of skew at SS after extraction (registers alone 161.0 ps). The tool's tree below the branch point spreads its leaf inputs over about 100 ps on placement estimates.
+- The compliance report finds 118.4 um of clock trunk wire off M6 and M7: the detailed router's pin access to the H-tree buffers, outside their outlines.
 - The design has about twice the planned 50,000 instances. No accepted tracker size reaches the target (87,689 cells at 32 entries), and the tracker stays at the planned 40, as `doc/plan.rst` explains.
-- Review items DR-8 and R-7 (the drop with sources on M8) have no run yet, and DR-7 has the clock reports of r4 and r6 (`doc/design_review.rst`).
+- Review item DR-7 has the clock reports of r4, r6 and r7 and stays open (`doc/design_review.rst`). DR-8 and R-7 have their run: the static drop with sources on the M8 pins is 1.65% on VDD and 1.74% on VSS in r7, within 2.5%.
 - Clock gating is explicit only: `hou_clock_gate` on the tracker's entry keys and lookup queue and on the configuration registers. Yosys's clock-gate inference is not used.
 - CI takes about 40 minutes against an aim of 20, most of it the flow through global placement.
-- Stage targets follow file dates, so a fresh checkout rebuilds every stage.
-- `make signoff` exists but has not been run to its end.
+- Sign-off checks clocks, sdc, constrained, exceptions, goals, faults, record and levels have no verdict on r7: the constraint audit that they wait for went through the ports one at a time and had not ended after an hour. A whole run on this design needs about three hours set aside for it.
+- `make signoff` has not been run from a clean checkout to its end. Run r7 was driven stage by stage from r6's clock-tree database, with the global route stage restarted twice and the detailed route's limit given on the command line, as its record says.
 
 ## Building
 
@@ -67,8 +75,9 @@ Required tools: the machine's `signoff` command, which is the project's sign-off
 | `make synth`, `make floorplan`, `make global-place`, `make place` | the flow stages, under `build/flow` | 10, 7, 20 and 18 min |
 | `make cts` | the designed clock tree and setup repair | 36 min |
 | `make grt-trial` | global route of the clock-tree database with congestion allowed: overflow by layer and timing | 25 min |
-| `make route`, `make final` | global and detailed routing, fill, the final database and GDS | not yet run to the end |
-| `make signoff` | every stage, the whole sign-off run and the own checks | not yet run to the end |
+| `make route` | own global route stage with its repairs, then the flow's detailed route | global route with setup repair 50 min; detailed route 85 min for its first two passes on 12 threads (40 GB), the full route not yet run |
+| `make final` | fill, the final database, extraction report and GDS | 12 min |
+| `make signoff` | every stage, the whole sign-off run and the own checks | not yet run from a clean checkout; on r7 the whole sign-off run reached its last layout check after 73 minutes, and its constraint audit had not ended an hour later |
 | `make early` | early sign-off on the placed database | 4 min |
 | `make check-floorplan`, `make check-layout`, `make compliance` | floorplan and scan targets, SLVT share and instance count, compliance report (routed database) | under a minute each |
 | `make clock-report CLOCK_STAGE=4_cts` | clock insertion and skew at SS, TT and FF | 6 min |

@@ -31,7 +31,7 @@ utl::info FLW 971 "[llength $::macro_clock_pins] macro clock pins taken off core
 # A gate with more registers than a leaf cluster is cloned, one clone for each group of nearby
 # registers, so that every gate drives its registers directly and takes a leaf buffer's place.
 set leaf_size 20
-set gate_master [[ord::get_db] findMaster ICGx3_ASAP7_75t_L]
+set gate_master [[ord::get_db] findMaster ICGx3_ASAP7_75t_SL]
 
 proc split_sinks {sinks size} {
   if {[llength $sinks] <= $size} {
@@ -112,11 +112,14 @@ foreach gate $gates {
 }
 utl::info FLW 976 "[llength $gates] clock gates, $clones clones at the leaf level."
 
-# Clock gates leave the tree too, and go back on ungated taps beside the leaf buffers.
-set ::gate_clock_pins {}
+# Clock gates leave the register tree and get a tree of their own (below).
+# In run r7 they were hung on ungated taps after the tree was built, and the taps that took them
+# (up to 49 gates on one H-tree output) were the slowest of the tree: 66 to 172 ps from the last
+# H-tree buffer to a leaf, against 39 to 56 ps on taps without gates.
+set gate_clock_pins {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend ::gate_clock_pins [$inst getName]
+    lappend gate_clock_pins [$inst findITerm CLK]
     [$inst findITerm CLK] disconnect
   }
 }
@@ -137,7 +140,7 @@ set trunk_stops [list \
 
 set clock_net [$block findNet core_clk]
 set sinks [$clock_net getITerms]
-set trunk_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+set trunk_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
 set ::trunk_nets {}
 set previous $clock_net
 foreach stop $trunk_stops {
@@ -158,6 +161,23 @@ foreach iterm $sinks {
 }
 utl::info FLW 972 "Trunk of [llength $trunk_stops] buffers, [llength $sinks] sinks on [$previous getName]."
 
+# Gate branch
+# A second branch buffer beside the first, fed by the trunk, drives every clock gate, and the tree
+# builder grows a tree of its own below it. The two trees are balanced against each other after
+# they are built (clock_balance.tcl).
+set gate_branch [odb::dbInst_create $block $trunk_master clock_gate_branch]
+$gate_branch setLocation [expr {$centre_x + 4 * $micron}] $centre_y
+$gate_branch setPlacementStatus PLACED
+[$gate_branch findITerm A] connect [lindex $::trunk_nets 0]
+set gate_branch_net [odb::dbNet_create $block clock_gate_branch_net]
+$gate_branch_net setSigType CLOCK
+[$gate_branch findITerm Y] connect $gate_branch_net
+lappend ::trunk_nets $gate_branch_net
+foreach iterm $gate_clock_pins {
+  $iterm connect $gate_branch_net
+}
+utl::info FLW 978 "[llength $gate_clock_pins] clock gates on [$gate_branch_net getName]."
+
 # Trunk routing rule
 # Double width and spacing on M6 and M7, the only layers the trunk may use.
 create_ndr -name clock_trunk \
@@ -167,11 +187,12 @@ foreach net $::trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
-# Trees below the branch buffer and on reg_clk
+# Trees below the two branch buffers and on reg_clk
+# SLVT buffers throughout: in run r7 the LVT tree reached 498.5 ps of insertion at SS, against 350.
 set ::env(CTS_ARGS) [list \
-  -clk_nets "[$previous getName] reg_clk" \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -root_buf BUFx16f_ASAP7_75t_L \
+  -clk_nets "[$previous getName] [$gate_branch_net getName] reg_clk" \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+  -root_buf BUFx16f_ASAP7_75t_SL \
   -sink_clustering_enable \
   -sink_clustering_size 24 \
   -sink_clustering_max_diameter 40 \

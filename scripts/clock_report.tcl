@@ -125,8 +125,10 @@ proc rise_arrivals {pin} {
 }
 
 # sinks
-# Register clock pins come from the timing graph, clock gate inputs and macro pins from the
-# netlist. A pin counts as a sink of every clock that arrives at it.
+# Register clock pins come from the timing graph, macro pins from the netlist. A pin counts as a
+# sink of every clock that arrives at it. Clock gate inputs are listed too, but they are not sinks:
+# the edge goes on through the gate to its registers, which are. They are reported on a row of
+# their own and count towards neither insertion nor skew.
 set sinks {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
   if {![string match fake* [get_property [$pin instance] ref_name]]} {
@@ -191,7 +193,7 @@ proc spread {entries} {
   return [list [format %.1f $last] [format %.1f [expr {$last - [lindex $sorted 0 0]}]] [llength $entries]]
 }
 set core [dict get $latency core_clk]
-lassign [spread $core] insertion skew count
+lassign [spread [lsearch -all -inline -index 1 -not $core gate]] insertion skew count
 lassign [spread [lsearch -all -inline -index 1 $core register]] register_insertion register_skew register_count
 lassign [spread [lsearch -all -inline -index 1 $core gate]] gate_insertion gate_skew gate_count
 lassign [spread [lsearch -all -inline -index 1 $core macro]] macro_insertion macro_skew macro_count
@@ -213,21 +215,22 @@ foreach entry $gated { lappend failures $entry }
 puts "\nCorner $corner, parasitics from $parasitics"
 puts "Insertion is the latest arrival of the rising core_clk edge at a sink, from the core_clk port, and"
 puts "skew is the latest minus the earliest. Both use late arrivals with the constraints' derates."
-puts [format "%-12s %6s %12s %8s" group sinks insertion skew]
+puts "Clock gate inputs are shown apart and count towards neither."
+puts [format "%-14s %6s %12s %8s" group sinks insertion skew]
 foreach {group sinks_count group_insertion group_skew} [list \
     "core_clk" $count $insertion $skew \
     "  registers" $register_count $register_insertion $register_skew \
-    "  gates" $gate_count $gate_insertion $gate_skew \
+    "  gate inputs" $gate_count $gate_insertion $gate_skew \
     "  macros" $macro_count $macro_insertion $macro_skew \
     "reg_clk" $reg_count $reg_insertion $reg_skew] {
-  puts [format "%-12s %6s %12s %8s" $group $sinks_count $group_insertion $group_skew]
+  puts [format "%-14s %6s %12s %8s" $group $sinks_count $group_insertion $group_skew]
 }
 
 puts "\nMacro clock pins"
 foreach entry [lsort -real -decreasing -index 0 [lsearch -all -inline -index 1 $core macro]] {
   puts [format "%8.1f  %s" [lindex $entry 0] [lindex $entry 2]]
 }
-set sorted [lsort -real -decreasing -index 0 $core]
+set sorted [lsort -real -decreasing -index 0 [lsearch -all -inline -index 1 -not $core gate]]
 puts "\nLatest core_clk sinks"
 foreach entry [lrange $sorted 0 4] { puts [format "%8.1f  %-8s %s" {*}$entry] }
 puts "Earliest core_clk sinks"

@@ -30,8 +30,11 @@ utl::info FLW 971 "[llength $::macro_clock_pins] macro clock pins taken off core
 # Clock gates at the leaf level
 # A gate with more registers than a leaf cluster is cloned, one clone for each group of nearby
 # registers, so that every gate drives its registers directly and takes a leaf buffer's place.
-set leaf_size 20
-set gate_master [[ord::get_db] findMaster ICGx3_ASAP7_75t_SL]
+# The clock pins must see at most 60 ps of slew at TT. In run r7, ICGx3 gates driving 20 registers
+# gave up to 164.9 ps after routing (4,596 of the 5,622 gated pins over), while the BUFx8 leaves
+# with 24 stayed within 51.6 ps, so the gates are the strongest ICG with 12 registers each.
+set leaf_size 12
+set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
 
 proc split_sinks {sinks size} {
   if {[llength $sinks] <= $size} {

@@ -35,15 +35,36 @@ proc load_stage {odb} {
   source $::env(FLOW_DIR)/global_route_pre.tcl
 }
 
-# Legalize what the repair moved or added and route the nets that changed.
-proc route_changes {report} {
+# Repairs run between these two, so that the router sees every net they add or change. Run r8's
+# hold buffers went in before -start_incremental, and legalizing them then crashed the router's
+# callback (addDirtyNet) on a net it had not seen.
+proc start_changes {} {
   global_route -start_incremental
+}
+
+proc route_changes {report} {
   detailed_placement -max_displacement {2000 400}
   global_route -end_incremental -allow_congestion -congestion_report_file $report
 }
 
 if {$start eq "route"} {
   load_stage $results/4_cts.odb
+
+  # Input ports that reach anything but a buffer get one. The scan stitching connects scan_in[4]
+  # and scan_in[7] to their first flops directly, after the flow has buffered the ports.
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set direct 0
+    foreach iterm [$net getITerms] {
+      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { set direct 1 }
+    }
+    if {$direct} {
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [$net getName]] \
+        -buffer_name port_buffer_[$bterm getName] -net_name port_buffer_[$bterm getName]_net
+      utl::info FLW 987 "Port [$bterm getName] buffered."
+    }
+  }
 
   # scan_en, which the functional constraints hold at 0 until here, reaches 14,000 pins. It is
   # buffered before the route, since the router's rounds slowed to minutes each with it unbuffered.
@@ -67,9 +88,13 @@ if {$start eq "route"} {
 }
 
 if {$start eq "setup"} {
-  repair_design -verbose
+  # Run r7's extracted slews at SS were up to 115 ps over the 320 ps limit on 1,752 pins where the
+  # global-route estimate had none, so the repair keeps a margin.
+  start_changes
+  repair_design -slew_margin 25 -cap_margin 10 -verbose
   route_changes $reports/5_1_grt_congestion_repair_design.rpt
   estimate_parasitics -global_routing
+  start_changes
   repair_timing -setup -setup_margin 0 -repair_tns 10 -verbose
   route_changes $reports/5_1_grt_congestion_setup.rpt
   write_db $results/5_1_grt_setup.odb
@@ -94,6 +119,9 @@ proc hold_misses {margin} {
     }
   }
   close $file
+  if {![llength $misses] && [sta::worst_slack_cmd min] < $margin * 1e-12} {
+    error "hold: worst slack [sta::worst_slack_cmd min] s, but no endpoint read from $report"
+  }
   return $misses
 }
 
@@ -103,11 +131,9 @@ for {set round 1} {$round <= 10} {incr round} {
   set misses [hold_misses $hold_margin]
   utl::info FLW 980 "Hold round $round: [llength $misses] register pins within $hold_margin ps."
 
-  # With global-route parasitics in force, insert_buffer legalizes each new buffer at once, and
-  # that stopped with a floating-point exception inside the placer (pointOffMacro). The buffers
-  # are placed on placement estimates instead and legalized together below.
-  estimate_parasitics -placement
-  set inserted 0
+  # Setup slack is read for every pin before the first buffer goes in: read after each one, it
+  # timed the whole design again for every pin, and round 1 had not ended after 20 minutes.
+  set chosen {}
   foreach name $misses {
     if {[catch {get_pins $name} pin] || [llength $pin] != 1} {
       utl::warn FLW 982 "Hold: no single pin $name."
@@ -117,18 +143,28 @@ for {set round 1} {$round <= 10} {incr round} {
       dict set setup_bound $name 1
       continue
     }
+    lappend chosen $pin
+  }
+  # With global-route parasitics in force, insert_buffer legalizes each new buffer at once, and
+  # that stopped with a floating-point exception inside the placer (pointOffMacro). The buffers
+  # are placed on placement estimates instead and legalized together below.
+  start_changes
+  estimate_parasitics -placement
+  set inserted 0
+  foreach pin $chosen {
     incr buffer_count
     incr inserted
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
       -buffer_name hold_$buffer_count -net_name hold_${buffer_count}_net
   }
+  route_changes $reports/5_1_grt_congestion_hold.rpt
+  estimate_parasitics -global_routing
   if {$inserted == 0} {
     break
   }
-  route_changes $reports/5_1_grt_congestion_hold.rpt
-  estimate_parasitics -global_routing
 }
 utl::info FLW 981 "Inserted $buffer_count hold buffers; [dict size $setup_bound] pins left for want of setup slack."
+start_changes
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 1 -verbose
 route_changes $reports/5_1_grt_congestion_hold.rpt
 estimate_parasitics -global_routing

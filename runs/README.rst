@@ -90,6 +90,28 @@ the tool.
      - 9,429 after two passes; 553 shorts at sign-off
      - 98,008 standard cells
 
+   * - r8
+     - r4's placement, clock gates on a tree of their own, SLVT clock cells,
+       global route stage with port, slew and bulk hold repair
+     - global route with repairs (clock tree: -5.5 ps after repair, skew
+       61.8 ps and insertion 373.5 ps at SS on placement estimates)
+     - -24.7 (global route)
+     - -0.19
+     - +5.0 at global route (5 ps margin)
+     - 79 after five rounds (78 on M6)
+     - not routed
+     - 103,631 standard cells
+   * - r9
+     - r8's tree with clusters of 40 sinks and BUFx12f macro buffers
+     - clock tree with setup repair; skew 66.2 ps and insertion 373.0 ps at
+       SS, not taken further
+     - +0.2
+     - 0.0
+     - not repaired
+     - not routed
+     - not routed
+     - not counted
+
 Records: ``r1_trial_placement.rst``, ``r2_outline.rst``, ``r3_ci.rst``,
 ``r4_clock_tree.rst``, ``r5_route.rst``, ``r6_macro_clocks.rst``,
-``r7_route.rst``.
+``r7_route.rst``, ``r8_clock_gates.rst`` (r8 and r9).

@@ -136,9 +136,11 @@ Own checks on the routed database
    * - ``make scan-shift`` on the final netlist
      - PASS: all eight chains flushed (4,102 shift cycles in Icarus, 283 s)
    * - ``make clock-report CLOCK_STAGE=6_final``, extracted
-     - FAIL: insertion and skew SS 498.5 and 195.1 ps (registers 161.0, macros
-       91.4), TT 400.3 and 163.3 ps, FF 350.1 and 151.0 ps; no macro clock pin
-       behind a gate
+     - FAIL: insertion and skew over registers and macro pins SS 498.5 and
+       161.0 ps (registers alone 161.0, macros 91.4), TT 400.3 and 138.2 ps,
+       FF 350.1 and 131.4 ps; no macro clock pin behind a gate. Counted with
+       the clock gate inputs as sinks, as the report first did, the skew was
+       195.1, 163.3 and 151.0 ps
 
 The trunk shapes off M6 and M7 are mostly the detailed router's access to
 the pins of the H-tree's buffers: 598 wires on M2 to M5 that leave a buffer's
@@ -150,57 +152,78 @@ on M6 and M7, and the detailed router has no such layer rule.
 Whole sign-off run
 ------------------
 
-``signoff run signoff/llama_hou.toml -D results=build/r7/results/asap7/llama_hou/base --record -j 6``
-on the final database and GDS of r7. The lines below are the tool's own, and
-the items that fail stand in ``signoff/pending``. The run did not end. Its
-timing audit of the constraints, which the checks clocks, sdc, constrained
-and exceptions wait for, went through the 1,447 ports one at a time and had
-reached 584 of them at the slow corner of each mode after 50 minutes. It was
-stopped an hour after it began, and those checks, goals, faults, record and
-levels have no verdict. No ``runs/signoff.csv`` was written.
+``signoff run signoff/llama_hou.toml -D results=... --record -j 6`` on the
+final database and GDS of r7, from a clean checkout of commit 0dce6ea. It
+ended after 2 hours 9 minutes with SIGNOFF FAIL, and wrote
+``runs/signoff.csv``. Its constraint audit goes through the 1,447 ports one
+at a time in each mode, which took about two hours, and the checks clocks,
+sdc, constrained and exceptions wait for it. A first run, on commit 852842f's
+configuration, was stopped when the audit had not ended after an hour. The
+lines below are the tool's own; every item that fails stands in
+``signoff/pending``.
 
 .. code-block:: text
 
-   PASS  size         2 of 2 items passed, 106 s
-   PASS  design       14 of 14 items passed, 118 s
-   PASS  placement    4 of 4 items passed, 133 s
-   FAIL  structure    4 of 6 items passed, 135 s
-   PASS  grid         7 of 7 items passed, 171 s
-   PASS  equiv        6 of 6 items passed, 257 s
-   FAIL  crossings    1 of 2 items passed, 344 s
-   PASS  coverage     3 of 3 items passed, 532 s
-   FAIL  lvs          6 of 7 items passed, 752 s
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 101 s
+   PASS  placement    4 of 4 items passed, 102 s
+   PASS  structure    7 of 7 items passed, 122 s
+   PASS  design       14 of 14 items passed, 132 s
+   PASS  grid         7 of 7 items passed, 174 s
+   PASS  crossings    7 of 7 items passed, 308 s
+   PASS  equiv        6 of 6 items passed, 313 s
+   PASS  bench        15 of 15 items passed, 727 s
+   PASS  coverage     3 of 3 items passed, 750 s
+   OPEN  lvs          6 of 7 items passed, 756 s
            fail shorts: 553 shorts: VDD to VSS to addr[0].slot/_2245_ to addr[0].slot/_2246_, ...
-   PASS  bench        15 of 15 items passed, 945 s
-   PASS  power        4 of 4 items passed, 1215 s
-   PASS  parasitics   3 of 3 items passed, 1268 s
-   FAIL  electrical   6 of 13 items passed, 1268 s
+   PASS  power        4 of 4 items passed, 1282 s
+   PASS  parasitics   3 of 3 items passed, 1489 s
+   OPEN  electrical   6 of 13 items passed, 1489 s
            fail slew/func/SS: 1752 pins over; worst tracker/_72771_/B 0.4349 ns (at most 0.32), ...
            fail port_buffers: 2 ports meet logic with no buffer or pad between: scan_in[4], scan_in[7]
-   FAIL  slack        29 of 36 items passed, 1273 s
+   OPEN  slack        29 of 36 items passed, 1494 s
            fail setup/func/SS: -0.079299 ns (at least 0), banks[1].bank/read_hit$_DFFE_PP_/QN to shader/shader_rsp_data[35]$_DFFE_PP_/D; 725 of 30188 endpoints miss, by 17.15 ns in all
            fail hold/func/FF: -0.091371 ns (at least 0), addr[0].slot/second_sum[36]$_DFF_P_/QN to addr[0].slot/lookup_key[10]$_DFF_P_/SI; 2739 of 30189 endpoints miss, by 54.68 ns in all
-   PASS  corners      11 of 11 items passed, 1273 s
-   PASS  macros       15 of 15 items passed, 1482 s
-   PASS  gatesim      22 of 22 items passed, 2605 s
-   PASS  ir           2 of 2 items passed, 2915 s
-   FAIL  routing      3 of 33 items passed, 3853 s
+   PASS  corners      11 of 11 items passed, 1494 s
+   PASS  macros       15 of 15 items passed, 1922 s
+   PASS  ir           2 of 2 items passed, 2006 s
+   PASS  gatesim      22 of 22 items passed, 3251 s
+   OPEN  routing      3 of 33 items passed, 3494 s
            fail rules/Lef58EolKeepOut/M2: 2856 in .../routing/violations.txt: ...
-   FAIL  drc          3 of 12 items passed, 4117 s
+   OPEN  drc          3 of 12 items passed, 4606 s
            fail rule/M4.S.2: 140 of 'Min. horizontal spacing between M4 : 40nm' at (146.40, 128.46) in llama_hou, ...
-           note: the deck ran on 108 of the die's 540 windows; --seed draws others
-   PASS  mutants      2 of 2 items passed, 4286 s
-   PASS  rtl          6 of 6 items passed, 4360 s
+   PASS  mutants      2 of 2 items passed, 4790 s
+   PASS  rtl          6 of 6 items passed, 4879 s
+   PASS  exceptions   3 of 3 items passed, 7711 s
+   PASS  constrained  19 of 19 items passed, 7713 s
+           note: timed by set_max_delay alone, with no port budget: core_rst_n, reg_rst_n
+   FAIL  clocks       14 of 16 items passed, 7713 s
+           fail slew/func/TT: 164.85 ps (at most 60), tracker/entry_state[35].key[35]$_DFF_P_/CLK; 4615 of 14159 pins over
+           fail slew/shift/TT: 164.85 ps (at most 60), tracker/entry_state[35].key[35]$_DFF_P_/CLK; 4615 of 14159 pins over
+   PASS  sdc          21 of 21 items passed, 7716 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       25 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL llama_hou (not signed off): 22 passed; failed: clocks; open: routing, drc, lvs, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Structure and crossings failed only on items that the configuration did not
-list yet: the memory port's five constant address bits and 192 unread record
-bits, which the interface specification defines, and the register port's
+The clock check was the only failure that was not yet listed: the clock pins
+may see at most 60 ps of slew at TT, and 4,615 of them saw more. On the
+flow's own extraction, 4,596 of the 5,622 register clock pins behind clock
+gates are over (the worst 164.9 ps), and none of the pins on the BUFx8 leaves
+(at most 51.6 ps). The LVT ICGx3 gates drove 20 registers each and took their
+clock from taps that the gates themselves had overloaded (run r8's record
+shows how). It is now listed. The port skew items passed, with 52.4 ps at SS
+against 55.6 ps.
+
+Structure and crossings passed with the entries added after the first run:
+the memory port's five constant address bits and 192 unread record bits,
+which the interface specification defines, and the register port's
 crossings, a level handshake through two-flop synchronizers with its address,
-data and read data held by the handshake. Both are now listed in
-``signoff/llama_hou.toml``, and ``--only structure`` and ``--only crossings``
-(each with its own ``--out``) pass on r7 with them. Setup met on global-route
+data and read data held by the handshake. Setup met on global-route
 parasitics (+0.2 ps) and misses by 79.3 ps after extraction, so the estimate
 at global route is about 80 ps optimistic on this floorplan. Hold and slew
 were not repaired after global route. The static drop, fed at the block's M8
 pins at the workload's power, is 1.65% (11.5 mV) on VDD and 1.74% (12.2 mV)
-on VSS, within the 2.5% of DR-8.
+on VSS, within the 2.5% of DR-8. The DRC deck ran on 108 of the die's 540
+windows, as the tool draws them.

@@ -91,8 +91,10 @@ and the flow runs.
        504 ps at SS against 381 to 439 ps. Run r6, with a buffer for each
        macro: 381 to 463 ps, the index macros still last, 82.6 ps of spread
        among the macros. Run r7, routed and extracted: no macro clock pin
-       behind a gate, 91.4 ps of spread among the macros at SS and 195.1 ps
-       over every sink. Still open.
+       behind a gate, 91.4 ps of spread among the macros at SS and 161.0 ps
+       over registers and macro pins. Run r8, clock gates on their own tree,
+       placement estimates: 334.0 to 373.5 ps among the macros at SS, 61.8 ps
+       of skew over registers and macro pins, insertion 373.5 ps. Still open.
    * - DR-8
      - With the supply pins on M6 and M7 the shader core could only reach the
        grid through its own reserved tracks, and the drop was analysed with a

@@ -4,13 +4,13 @@ Llama-HOU is the hit-object and deferred-invoke unit of a ray-tracing shader cor
 
 <img src="runs/r7_route.png" width="480" alt="llama_hou after detailed routing, run r7">
 
-The block is **not signed off**. The frozen RTL has been taken through the designed clock tree, global and detailed routing to a GDS, and the whole sign-off run was started on it (run r7). Every check but the timing audit of the constraints (clocks, sdc, constrained, exceptions) and those that follow it (goals, faults, record, levels) reached its verdict, and the failures are listed below and in `signoff/pending`. The audit was still running an hour after it began when the run was stopped. The detailed route was stopped after its second pass and leaves thousands of routing violations and shorts, setup and hold are not met, and the clock tree and the cell count miss their targets.
+The block is **not signed off**. The frozen RTL has been taken through the designed clock tree, global and detailed routing to a GDS, and the whole sign-off run has been made on it in both modes at SS, TT and FF (run r7, SIGNOFF FAIL). Every failing item is listed below and in `signoff/pending`. The detailed route of r7 was stopped after its second pass and leaves thousands of routing violations and shorts, setup and hold are not met, and the clock tree and the cell count miss their targets. Run r8 rebuilt the clock tree, which now meets its skew target on placement estimates, and repaired hold at global route; it has not been routed in detail yet.
 
 RTL freeze: the RTL in `rtl/` is frozen as of commit 5ae9d71. A later RTL change needs a reason from a report, a review row or a failing test, named in its commit.
 
 ## Targets and results
 
-The bench figures come from the sign-off run of run r7 (commit 852842f's flow on the RTL and bench of the freeze), and the coverage and mutant figures from the functional sign-off run on the same RTL and bench (commit 859b47c), whose checks r7's run passed again. The layout figures come from run r7, the frozen RTL routed to GDS from run r6's clock tree. `runs/` holds the run records.
+The bench, sign-off and layout figures come from run r7, the frozen RTL routed to GDS from run r6's clock tree (commit 852842f's flow), and its whole sign-off run on commit 0dce6ea's configuration (`runs/signoff.csv`). The coverage and mutant figures come from the functional sign-off run on the same RTL and bench (commit 859b47c), whose checks r7's run passed again. Figures marked r8 come from run r8 (commit ce5de8e's flow), which stops at global route. `runs/` holds the run records.
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
@@ -22,19 +22,20 @@ The bench figures come from the sign-off run of run r7 (commit 852842f's flow on
 | coverage | 90% of lines and branches | 99.3% of lines, 99.0% of branches | sign-off, functional checks | met |
 | mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 100% | sign-off, functional checks | met |
 | core clock, SS, 5% OCV, 30 ps | no negative slack | -79.3 ps, 725 of 30,188 endpoints (TNS -17.2 ns) after extraction; +0.2 ps at global route after repair | r7 sign-off | **not met** |
-| hold, SS to FF | no negative slack | -91.4 ps at FF, 2,739 endpoints (-54.7 ns), mostly scan-in pins; not repaired | r7 sign-off | **not met** |
+| hold, SS to FF | no negative slack | -91.4 ps at FF, 2,739 endpoints (-54.7 ns), mostly scan-in pins; not repaired. r8: +5.0 ps at global route with a 5 ps margin, 4,208 bulk hold buffers | r7 sign-off, r8 | **not met** |
 | slew | Liberty and SDC limits | 1,752 pins over 320 ps at SS (worst 435 ps) | r7 sign-off | **not met** |
-| placed instances | about 50,000 | 98,008 standard cells, plus taps and fill | r7 | **not met** |
+| clock pin slew | at most 60 ps at TT | 4,615 of 14,159 clock pins over (worst 164.9 ps), all behind clock gates | r7 sign-off | **not met** |
+| placed instances | about 50,000 | 98,008 standard cells, plus taps and fill; r8 103,631 at global route after hold and slew repair | r7, r8 | **not met** |
 | outline | 4:3 at 52% starting utilization | 264 x 198 um, 53.0% at floorplan | r4 | met |
 | SLVT share | at most 28% of instances | 0.83% (816 of 98,008 cells) | r7 | met |
-| core clock insertion and skew | at most 350 ps and 80 ps, SS to FF | SS 498.5 ps and 195.1 ps (registers alone 161.0 ps), TT 400.3 and 163.3, FF 350.1 and 151.0, extracted | r7 | **not met** |
+| core clock insertion and skew | at most 350 ps and 80 ps over registers and macro pins, SS to FF | extracted: SS 498.5 ps and 161.0 ps, TT 400.3 and 138.2, FF 350.1 and 131.4. r8 after the tree, placement estimates: SS 373.5 and 61.8, TT 298.6 and 52.4, FF 258.4 and 47.6 | r7, r8 | **not met** |
 | macro clocks behind a gate | none | none | r7 | met |
 | global route overflow | none before detailed routing | 81 after five congestion rounds (M6 53, M4 27); 0 when the repaired database was routed again | r7 | **not met** |
 | detailed route | no violation, no short | 9,429 violations after two passes (stopped), 553 shorts at sign-off | r7 | **not met** |
 | scan chains | every chain shifts | 8 of 8 chains flushed on the final netlist (2,011 to 88 flops) | r7 | met |
 | static IR drop | 2.5% per rail, sources on M8 | VDD 1.65% (11.5 mV), VSS 1.74% (12.2 mV), fed at the M8 supply pins at the workload's power | r7 sign-off | met |
 | compliance report (trunk layers, reserved M7, padding) | no trunk wire off M6/M7, none on reserved tracks, no padding violation | 118.4 um of trunk wire off M6/M7 (pin access outside cell outlines), 0 on reserved tracks, 0 padding violations | r7 | **not met** |
-| sign-off | SIGNOFF PASS | 16 checks passed and 7 failed (structure and crossings on items since listed, lvs, electrical, slack, routing, drc); the constraint audit and the checks after it did not end | r7 | **not met** |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 checks passed; clocks failed (clock pin slew, since listed); lvs, electrical, slack, routing and drc open | r7 | **not met** |
 
 ## What is done and what is open
 
@@ -43,26 +44,26 @@ Done:
 - The whole RTL at full size (`rtl/`), frozen, with the eleven macros behind wrappers and the project's own models of the three macro types (`models/`).
 - The self-checking testbench and reference model (`tb/`, directed cases in `tests/cases/`), eleven runs, with the sustained workload giving the rate and latency figures above, and coverage above 99% of lines and branches.
 - Constraints for both modes (`constraints/`), and the flow (`flow/`, `Makefile`): designed macro placement, pins by interface and side, the power grid with M8 supply pins and narrow M7 straps between reserved tracks, routing obstructions on one M7 track in four, padding before every legalization, scan flops and eight chains stitched by placement.
-- The designed `core_clk` tree (`flow/clock_tree.tcl`, `flow/clock_balance.tcl`): root by the pin, a double-width M6/M7 trunk to the die centre, the tool's H-tree below it, clock gates cloned to the leaf level, each macro on its own buffer from an ungated tap, and every clock net above the leaves routed on M6 and M7.
-- The project's own checks, each seen to fail on its bad input (the `-bad` targets, together `make checks-bad`): `make check-floorplan` (floorplan and scan targets), `make check-layout` (SLVT share, placed instances), `make clock-report` (insertion and skew over every `core_clk` sink at SS, TT and FF, and no macro clock behind a gate), `make scan-shift` (every chain flushed in Icarus on the layout netlist), `make compliance` (clock-trunk wirelength by layer, wires on reserved M7 tracks, padding) and `make xcheck` (four-state power-up run).
+- The designed `core_clk` tree (`flow/clock_tree.tcl`, `flow/clock_balance.tcl`): root by the pin, a double-width M6/M7 trunk to the die centre, the tool's H-tree below it, clock gates cloned to the leaf level and grown on a tree of their own from a second branch buffer, the two trees balanced by their mean latency, each macro on its own buffer from an ungated tap, SLVT clock cells, and every clock net above the leaves routed on M6 and M7.
+- The project's own checks, each seen to fail on its bad input (the `-bad` targets, together `make checks-bad`): `make check-floorplan` (floorplan and scan targets), `make check-layout` (SLVT share, placed instances), `make clock-report` (insertion and skew over every `core_clk` sink, registers and macro clock pins, at SS, TT and FF, with the clock gate inputs shown apart, and no macro clock behind a gate), `make scan-shift` (every chain flushed in Icarus on the layout netlist), `make compliance` (clock-trunk wirelength by layer, wires on reserved M7 tracks, padding) and `make xcheck` (four-state power-up run).
 - CI (`.ci/run`): lock, design, bench, mutants and coverage sign-off, the flow through global placement with its own stops, early sign-off on the placed database, and the floorplan and scan check with its failing case.
-- The project's own global route stage (`flow/global_route.tcl`): `scan_en` buffered before routing, five congestion rounds with less layer adjustment on M5 to M7, and slew and setup repair on global-route parasitics, which met setup at global route in run r7.
-- Run r7: the frozen RTL routed to GDS, and the whole sign-off run in both modes at SS, TT and FF made on it up to the constraint audit (`runs/r7_route.rst`). The crossings of the register port and the memory port's constant and unread bits are now listed in `signoff/llama_hou.toml`, and those two checks pass on r7 with them.
+- The project's own global route stage (`flow/global_route.tcl`): unbuffered input ports and `scan_en` buffered before routing, five congestion rounds with less layer adjustment on M5 to M7, slew repair with a 25% margin, setup repair, and hold repair in bulk rounds on global-route parasitics, each repair routed incrementally. In run r8 it met hold at global route (+5.0 ps with a 5 ps margin) in about twenty minutes.
+- Run r7: the frozen RTL routed to GDS, and the whole sign-off run in both modes at SS, TT and FF made on it to its end (`runs/r7_route.rst`, `runs/signoff.csv`): 22 checks pass, and every failing item is listed in `signoff/pending`.
+- Run r8 (`runs/r8_clock_gates.rst`): the clock tree rebuilt with the clock gates on their own tree, which brought the registers' spread at SS from 119.9 ps (r6) to 48.2 ps and the skew over registers and macro pins to 61.8 ps on placement estimates, and the global route stage with hold repair.
 - Flow stages are redone when the content of their inputs changes (`scripts/stage_stamps.py`, below).
 
 Open:
-- Routing. The detailed route of r7 was stopped after its second pass (9,429 violations; the full route was heading for three hours or more at 40 GB), so sign-off finds 553 shorts, one of them between VDD and VSS, and the routing and DRC checks fail. The next run needs the full route, on a database whose global route has no overflow: r7's repaired database routed again gave none.
-- Setup: -79.3 ps at SS after extraction (725 endpoints), against +0.2 ps on global-route parasitics. The worst path runs from a bank's `read_hit` into the shader pipeline's response data.
-- Hold is not repaired in r7 (-91.4 ps at FF, 2,739 endpoints, mostly scan-in pins). `repair_timing -hold` handled about 35 endpoints a minute, so the global route stage now puts hold buffers in bulk; that step has not yet run to its end (see the run record).
-- Slew: 1,752 pins over 320 ps at SS. `scan_in[4]` and `scan_in[7]` meet logic with no buffer.
-- The clock tree misses its targets: 498.5 ps of insertion and 195.1 ps of skew at SS after extraction (registers alone 161.0 ps). The tool's tree below the branch point spreads its leaf inputs over about 100 ps on placement estimates.
-- The compliance report finds 118.4 um of clock trunk wire off M6 and M7: the detailed router's pin access to the H-tree buffers, outside their outlines.
-- The design has about twice the planned 50,000 instances. No accepted tracker size reaches the target (87,689 cells at 32 entries), and the tracker stays at the planned 40, as `doc/plan.rst` explains.
-- Review item DR-7 has the clock reports of r4, r6 and r7 and stays open (`doc/design_review.rst`). DR-8 and R-7 have their run: the static drop with sources on the M8 pins is 1.65% on VDD and 1.74% on VSS in r7, within 2.5%.
+- Routing. The detailed route of r7 was stopped after its second pass (9,429 violations; the full route needs about three hours and 40 GB), so sign-off finds 553 shorts, one of them between VDD and VSS, and the routing and DRC checks fail. Run r8 is ready for the full route, but its global route left 79 overflows after five rounds (78 on M6), and a longer route of its repaired database is to show whether they clear, as r7's did.
+- Setup: -79.3 ps at SS after extraction in r7 (725 endpoints), against +0.2 ps on global-route parasitics; r8 reads -24.7 ps at global route after hold repair. The estimate at global route has been about 80 ps optimistic, and the cause is not yet found.
+- Hold is met on global-route parasitics in r8 but has not been measured after extraction; r7, unrepaired, misses by 91.4 ps at FF.
+- Slew: 1,752 pins over 320 ps at SS in r7. r8 repairs with a 25% margin and buffers `scan_in[4]` and `scan_in[7]`; neither is measured after extraction yet.
+- The clock tree misses its insertion target: r8 reaches 373.5 ps at SS on placement estimates (r7 extracted 498.5 ps), where the tool's six H-tree levels take about 150 ps against the plan's 80. The clock pins behind gates saw up to 164.9 ps of slew at TT in r7 and 84.7 ps in r8 on estimates, against 60; the flow now uses ICGx5 gates with 12 registers each, which no run has built yet.
+- The compliance report finds 118.4 um of clock trunk wire off M6 and M7 in r7: the detailed router's pin access to the H-tree buffers, outside their outlines.
+- The design has about twice the planned 50,000 instances. No accepted tracker size reaches the target (87,689 cells at 32 entries), and the tracker stays at the planned 40, as `doc/plan.rst` explains. After hold and slew repair r8 has 103,631 standard cells, over the 100,000 ceiling that `make check-layout` holds.
+- Review item DR-7 has the clock reports of r4, r6, r7 and r8 and stays open (`doc/design_review.rst`). DR-8 and R-7 have their run: the static drop with sources on the M8 pins is 1.65% on VDD and 1.74% on VSS in r7, within 2.5%.
 - Clock gating is explicit only: `hou_clock_gate` on the tracker's entry keys and lookup queue and on the configuration registers. Yosys's clock-gate inference is not used.
 - CI takes about 40 minutes against an aim of 20, most of it the flow through global placement.
-- Sign-off checks clocks, sdc, constrained, exceptions, goals, faults, record and levels have no verdict on r7: the constraint audit that they wait for went through the ports one at a time and had not ended after an hour. A whole run on this design needs about three hours set aside for it.
-- `make signoff` has not been run from a clean checkout to its end. Run r7 was driven stage by stage from r6's clock-tree database, with the global route stage restarted twice and the detailed route's limit given on the command line, as its record says.
+- `make signoff` has not been run from a clean checkout to its end; it would take longer than one working session. Run r7 was driven stage by stage from r6's clock-tree database, with the global route stage restarted twice and the detailed route's limit given on the command line, as its record says.
 
 ## Building
 
@@ -73,11 +74,11 @@ Required tools: the machine's `signoff` command, which is the project's sign-off
 | `bash .ci/run` | everything CI checks | about 40 min |
 | `make bench` | lock, design, bench, mutants and coverage sign-off | about 15 min |
 | `make synth`, `make floorplan`, `make global-place`, `make place` | the flow stages, under `build/flow` | 10, 7, 20 and 18 min |
-| `make cts` | the designed clock tree and setup repair | 36 min |
+| `make cts` | the designed clock tree and setup repair | 44 min |
 | `make grt-trial` | global route of the clock-tree database with congestion allowed: overflow by layer and timing | 25 min |
-| `make route` | own global route stage with its repairs, then the flow's detailed route | global route with setup repair 50 min; detailed route 85 min for its first two passes on 12 threads (40 GB), the full route not yet run |
+| `make route` | own global route stage with its repairs, then the flow's detailed route | global route with its repairs about 100 min (r8); detailed route 85 min for its first two passes on 12 threads (40 GB), the full route not yet run |
 | `make final` | fill, the final database, extraction report and GDS | 12 min |
-| `make signoff` | every stage, the whole sign-off run and the own checks | not yet run from a clean checkout; on r7 the whole sign-off run reached its last layout check after 73 minutes, and its constraint audit had not ended an hour later |
+| `make signoff` | every stage, the whole sign-off run and the own checks | not yet run from a clean checkout; the whole sign-off run took 2 h 9 min on r7 with 6 cores, most of it the constraint audit, which goes through the 1,447 ports one at a time |
 | `make early` | early sign-off on the placed database | 4 min |
 | `make check-floorplan`, `make check-layout`, `make compliance` | floorplan and scan targets, SLVT share and instance count, compliance report (routed database) | under a minute each |
 | `make clock-report CLOCK_STAGE=4_cts` | clock insertion and skew at SS, TT and FF | 6 min |

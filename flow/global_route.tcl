@@ -5,7 +5,8 @@
 #
 # The flow's own global route stage cannot carry a route that has overflow left: its incremental
 # route after power recovery stops with GRT-0116. This stage saves a database after the route and
-# after setup repair, so that a later run can start again from there (START=setup or START=hold).
+# after setup repair and after hold repair, so that a later run can start again from there
+# (START=setup, START=hold or START=final).
 
 source scripts/read_libraries.tcl
 set results $::env(RESULTS)
@@ -73,13 +74,15 @@ if {$start eq "route"} {
   detailed_placement -max_displacement {2000 400}
 
   # In run r7 one overflow was left after five rounds, and later rounds took over seven minutes
-  # each, so the detailed router gets what five rounds leave.
+  # each, so the repairs work on what five rounds leave and the final route below clears it.
   global_route -allow_congestion -congestion_iterations 5 -verbose \
     -congestion_report_file $reports/5_1_grt_congestion.rpt
   write_db $results/5_1_grt_routed.odb
   estimate_parasitics -global_routing
   report_stage "after global route"
   set start setup
+} elseif {$start eq "final"} {
+  load_stage $results/5_1_grt_hold.odb
 } else {
   # A saved database holds the guides but not the router's state, so the route is made again.
   load_stage $results/5_1_grt_[expr {$start eq "setup" ? "routed" : "setup"}].odb
@@ -125,49 +128,72 @@ proc hold_misses {margin} {
   return $misses
 }
 
-set buffer_count 0
-set setup_bound {}
-for {set round 1} {$round <= 10} {incr round} {
-  set misses [hold_misses $hold_margin]
-  utl::info FLW 980 "Hold round $round: [llength $misses] register pins within $hold_margin ps."
+proc repair_hold {margin} {
+  set reports $::env(REPORTS)
+  # The buffers go into their load's module, so earlier ones are counted by the end of their name.
+  set buffer_count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match *hold_* [$inst getName]]} { incr buffer_count }
+  }
+  set setup_bound {}
+  for {set round 1} {$round <= 10} {incr round} {
+    set misses [hold_misses $margin]
+    utl::info FLW 980 "Hold round $round: [llength $misses] register pins within $margin ps."
 
-  # Setup slack is read for every pin before the first buffer goes in: read after each one, it
-  # timed the whole design again for every pin, and round 1 had not ended after 20 minutes.
-  set chosen {}
-  foreach name $misses {
-    if {[catch {get_pins $name} pin] || [llength $pin] != 1} {
-      utl::warn FLW 982 "Hold: no single pin $name."
-      continue
+    # Setup slack is read for every pin before the first buffer goes in: read after each one, it
+    # timed the whole design again for every pin, and round 1 had not ended after 20 minutes.
+    set chosen {}
+    foreach name $misses {
+      if {[catch {get_pins $name} pin] || [llength $pin] != 1} {
+        utl::warn FLW 982 "Hold: no single pin $name."
+        continue
+      }
+      if {[get_property $pin slack_max] < 35} {
+        dict set setup_bound $name 1
+        continue
+      }
+      lappend chosen $pin
     }
-    if {[get_property $pin slack_max] < 35} {
-      dict set setup_bound $name 1
-      continue
+    # With global-route parasitics in force, insert_buffer legalizes each new buffer at once, and
+    # that stopped with a floating-point exception inside the placer (pointOffMacro). The buffers
+    # are placed on placement estimates instead and legalized together below.
+    start_changes
+    estimate_parasitics -placement
+    set inserted 0
+    foreach pin $chosen {
+      incr buffer_count
+      incr inserted
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
+        -buffer_name hold_$buffer_count -net_name hold_${buffer_count}_net
     }
-    lappend chosen $pin
+    route_changes $reports/5_1_grt_congestion_hold.rpt
+    estimate_parasitics -global_routing
+    if {$inserted == 0} {
+      break
+    }
   }
-  # With global-route parasitics in force, insert_buffer legalizes each new buffer at once, and
-  # that stopped with a floating-point exception inside the placer (pointOffMacro). The buffers
-  # are placed on placement estimates instead and legalized together below.
+  utl::info FLW 981 "$buffer_count hold buffers in all; [dict size $setup_bound] pins left for want of setup slack."
   start_changes
-  estimate_parasitics -placement
-  set inserted 0
-  foreach pin $chosen {
-    incr buffer_count
-    incr inserted
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
-      -buffer_name hold_$buffer_count -net_name hold_${buffer_count}_net
-  }
+  repair_timing -hold -hold_margin $margin -max_buffer_percent 1 -verbose
   route_changes $reports/5_1_grt_congestion_hold.rpt
   estimate_parasitics -global_routing
-  if {$inserted == 0} {
-    break
-  }
 }
-utl::info FLW 981 "Inserted $buffer_count hold buffers; [dict size $setup_bound] pins left for want of setup slack."
-start_changes
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 1 -verbose
-route_changes $reports/5_1_grt_congestion_hold.rpt
+
+if {$start ne "final"} {
+  repair_hold $hold_margin
+  report_stage "after hold repair"
+  write_db $results/5_1_grt_hold.odb
+}
+
+# Final route
+# The incremental routes after each repair leave the five rounds' overflow in place (79 in run
+# r8), while the repaired database routed afresh had none after five more rounds, in six minutes.
+# The fresh route moves hold by some 25 ps, so hold is repaired once more on it.
+global_route -allow_congestion -congestion_iterations 40 -verbose \
+  -congestion_report_file $reports/5_1_grt_congestion_final.rpt
 estimate_parasitics -global_routing
+report_stage "after the final route"
+repair_hold $hold_margin
 report_stage "after hold repair"
 report_checks -path_delay max -corner slow -group_path_count 3 -format full_clock_expanded -digits 1
 report_checks -path_delay min -corner fast -group_path_count 3 -format full_clock_expanded -digits 1

@@ -93,14 +93,15 @@ the tool.
    * - r8
      - r4's placement, clock gates on a tree of their own, SLVT clock cells,
        global route stage with port, slew and bulk hold repair
-     - global route with repairs (clock tree: -5.5 ps after repair, skew
-       61.8 ps and insertion 373.5 ps at SS on placement estimates)
-     - -24.7 (global route)
-     - -0.19
-     - +5.0 at global route (5 ps margin)
-     - 79 after five rounds (78 on M6)
+     - global route with repairs and a final route (clock tree: -5.5 ps
+       after repair, skew 61.8 ps and insertion 373.5 ps at SS on placement
+       estimates)
+     - -34.4 (global route)
+     - -1.9
+     - +3.8 at global route
+     - 0 after the final route (79 after the first five rounds)
      - not routed
-     - 103,631 standard cells
+     - 104,053 standard cells
    * - r9
      - r8's tree with clusters of 40 sinks and BUFx12f macro buffers
      - clock tree with setup repair; skew 66.2 ps and insertion 373.0 ps at

@@ -216,6 +216,19 @@ clock from taps that the gates themselves had overloaded (run r8's record
 shows how). It is now listed. The port skew items passed, with 52.4 ps at SS
 against 55.6 ps.
 
+The worst setup path, from ``banks[1].bank/read_hit`` into
+``shader/shader_rsp_data[35]``, had +92.7 ps on global-route parasitics
+(the database after setup repair, routed again) and -79.3 ps after
+extraction. Of the 172 ps, about 15 ps is clock skew: the launching register sits
+on a tap overloaded with clock gates (100 ps of slew there). The rest is in
+the data path, where two nets came out far heavier than their estimate:
+``shader/_08297_`` (an AO21x1) drives 20.5 fF against 9.9 fF at global
+route, which took its delay from 181 to 241 ps and its output slew from 156
+to 330 ps, and the next gate slowed from 81 to 149 ps on that slew. Both
+nets lie in the congested shader area of a route that was stopped after two
+passes, so detours are the likely cause, and a finished route is needed to
+tell how much of the gap remains.
+
 Structure and crossings passed with the entries added after the first run:
 the memory port's five constant address bits and 192 unread record bits,
 which the interface specification defines, and the register port's

@@ -133,11 +133,31 @@ was read before the first buffer went in. 13 pins were left to
 ``repair_timing`` for want of setup slack. Hold now meets its 5 ps margin on
 global-route parasitics, and setup misses by 24.7 ps, against 6.8 ps before
 the hold buffers went in. In r7 setup read 80 ps
-worse after extraction than at global route, so the routed r8 is expected to
-miss setup by about 100 ps until that gap is understood.
+worse after extraction than at global route, mostly on nets that the
+stopped detailed route had made twice as heavy as their estimate (run r7's
+record), so r8's margin at global route says little until it has a full
+route.
 
-The repairs took the design to 103,631 standard cells (``make check-layout``
-on the global-route database), over the ceiling of 100,000 that the project's
-own check holds, where r7 had 98,008 with no hold repair. Of the cells added
-at global route, 4,208 are hold buffers, most of them on scan-in pins, and
-2,553 are slew buffers.
+The incremental routes after each repair left the five rounds' 79
+overflows in place. Routed afresh, the repaired database had none after five
+more rounds, in six minutes, so the stage now ends with that route
+(``START=final`` starts it from the database after hold repair). In r8 it
+ran that way, on the stage's earlier output, and the stage has not yet run
+the final route in the same session as the repairs before it. The fresh
+route moved the estimates: setup -34.4 ps, hold -22.5 ps. A last hold pass
+(379, 33, 7 and 4 pins in four rounds, 4 left for want of setup slack) and
+its incremental routes left hold at +3.8 ps and no overflow.
+
+.. code-block:: text
+
+   M4             1043445        292122           28.00%             0 /  0 /  0
+   M6             1103919        297433           26.94%             0 /  0 /  0
+   Total          6643497       2547389           38.34%             0 /  0 /  0
+   [INFO GRT-0303] Global routing runtime = 00:06:06
+
+The repairs took the design to 104,053 standard cells (``make check-layout``
+on the final global-route database), over the ceiling of 100,000 that the
+project's own check holds, where r7 had 98,008 with no hold repair. Of the
+cells added at global route, about 4,600 are hold buffers, most of them on
+scan-in pins, and 2,553 are slew buffers. ``5_1_grt.odb`` of r8 is the input
+for its detailed route.

@@ -183,6 +183,11 @@ if {$start ne "final"} {
   repair_hold $hold_margin
   report_stage "after hold repair"
   write_db $results/5_1_grt_hold.odb
+
+  # The final route runs in a session of its own on the saved database, as it ran in run r8.
+  set ::env(START) final
+  exec openroad -exit -no_init -threads [ord::thread_count] [file normalize [info script]] >@ stdout 2>@ stderr
+  exit
 }
 
 # Final route

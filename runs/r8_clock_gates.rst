@@ -142,8 +142,9 @@ The incremental routes after each repair left the five rounds' 79
 overflows in place. Routed afresh, the repaired database had none after five
 more rounds, in six minutes, so the stage now ends with that route
 (``START=final`` starts it from the database after hold repair). In r8 it
-ran that way, on the stage's earlier output, and the stage has not yet run
-the final route in the same session as the repairs before it. The fresh
+ran that way, on the stage's earlier output. The stage now always runs the
+final route in a session of its own on the saved database, and has not yet
+been run whole in that form. The fresh
 route moved the estimates: setup -34.4 ps, hold -22.5 ps. A last hold pass
 (379, 33, 7 and 4 pins in four rounds, 4 left for want of setup slack) and
 its incremental routes left hold at +3.8 ps and no overflow.

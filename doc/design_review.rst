@@ -94,7 +94,11 @@ and the flow runs.
        behind a gate, 91.4 ps of spread among the macros at SS and 161.0 ps
        over registers and macro pins. Run r8, clock gates on their own tree,
        placement estimates: 334.0 to 373.5 ps among the macros at SS, 61.8 ps
-       of skew over registers and macro pins, insertion 373.5 ps. Still open.
+       of skew over registers and macro pins, insertion 373.5 ps. Run r10,
+       the designed H-tree, placement estimates: 299.9 to 339.5 ps among the
+       macros at SS, skew 71.6 ps and insertion 339.5 ps, within the targets
+       at every corner before routing. Still open until a routed run meets
+       them.
    * - DR-8
      - With the supply pins on M6 and M7 the shader core could only reach the
        grid through its own reserved tracks, and the drop was analysed with a

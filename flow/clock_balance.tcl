@@ -1,5 +1,4 @@
-# Macro clock buffers on ungated taps of the built tree, and the gate tree balanced against the
-# register tree
+# Macro clock buffers on ungated taps of the built tree, and the register groups balanced
 
 set block [ord::get_db_block]
 
@@ -40,6 +39,62 @@ proc nearest_tap {leaves x y} {
   return [lindex $best 1]
 }
 
+# Tool root buffers out
+# The tree builder puts a root buffer right behind every tap and the gate branch buffer, where it
+# only adds a stage (25 ps at SS in run r10's first trial), so the taps drive its loads directly.
+set heads {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match clock_tap_* $name] || $name eq "clock_gate_branch"} {
+    lappend heads $inst
+  }
+}
+set removed 0
+foreach head $heads {
+  set head_net [[$head findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$head_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1} continue
+  set root [[lindex $loads 0] getInst]
+  if {![string match clkbuf_0_* [$root getName]]} continue
+  set root_net [[$root findITerm Y] getNet]
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $head_net
+    }
+  }
+  odb::dbInst_destroy $root
+  odb::dbNet_destroy $root_net
+  incr removed
+}
+utl::info FLW 990 "$removed tool root buffers taken out below the taps and the gate branch."
+
+# Gate tree leaves
+# A leaf buffer of the gate tree drives up to 24 clock gates over 40 um, and at BUFx8 it took 61 ps
+# at a 94 ps slew in run r10's first trial.
+set gate_leaf_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+set upsized 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set driver ""
+  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || [$driver getName] eq "clock_gate_branch"} continue
+  if {[[$driver getMaster] getName] eq "BUFx8_ASAP7_75t_SL"} {
+    $driver swapMaster $gate_leaf_master
+    incr upsized
+  }
+}
+utl::info FLW 991 "$upsized gate tree leaf buffers upsized."
+
 # Leaf buffers of the ungated tree
 set leaves {}
 foreach inst [$block getInsts] {
@@ -70,14 +125,16 @@ utl::info FLW 974 "[llength $leaves] ungated leaf buffers."
 # Macro clock buffers
 # One buffer for each macro, beside its clock pins and fed from the net above the nearest
 # ungated leaf buffer, so that it is balanced with the register leaves. One buffer for a stack of
-# two-port macros clocked the stack last, 504 ps at SS against 381 to 439 ps (run r4).
+# two-port macros clocked the stack last, 504 ps at SS against 381 to 439 ps (run r4). A BUFx8
+# took 54 ps at SS to a pair of macro clock pins in run r10's first trial, against 36 ps for a
+# register leaf, so the macro buffers are BUFx16f.
 set groups [dict create]
 foreach pin $::macro_clock_pins {
   lassign $pin name mterm
   set inst [$block findInst $name]
   dict lappend groups $name [list $inst $mterm]
 }
-set macro_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
+set macro_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 set index 0
 dict for {key pins} $groups {
   set x 0
@@ -115,76 +172,149 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 
-# Gate tree against register tree
-# The registers behind clock gates and the others are clocked from two trees that the tree builder
-# balances each on its own. The earlier tree gets a delay buffer ahead of its branch buffer, one at
-# a time, while that brings the mean latencies of the two groups closer, at the slow corner on
-# placement estimates. Run after the SDC is read, with propagated clocks.
-proc clock_group_means {} {
-  set block [ord::get_db_block]
-  set gated {}
-  foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
-    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-      if {[$iterm isInputSignal]} { dict set gated "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" 1 }
+# Register groups against each other
+# Every tap of the H-tree and the gate branch head a register group whose tree the tree builder
+# balances on its own. In each round, every group that is earlier than the latest one gets a delay
+# buffer ahead of its head, and keeps it if that brings its mean latency closer to the latest
+# group's without passing it, at the slow corner on placement estimates. When a buffer that passed
+# was kept, in a trial of run r10, the latest mean crept from 328.7 to 341.1 ps in two rounds. Run
+# after the SDC is read, with propagated clocks.
+proc clock_head {net} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
     }
+    if {$driver eq ""} {
+      return ""
+    }
+    set name [$driver getName]
+    if {[string match clock_tap_* $name] || $name eq "clock_gate_branch"} {
+      return $name
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm CLK]
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
   }
-  set sums {gated 0.0 ungated 0.0}
-  set counts {gated 0 ungated 0}
+  return ""
+}
+
+proc clock_group_members {} {
+  set block [ord::get_db_block]
+  set heads {}
+  set members {}
   foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
     if {[string match fake* [get_property [$pin instance] ref_name]]} continue
-    set group [expr {[dict exists $gated [get_full_name $pin]] ? "gated" : "ungated"}]
-    dict set sums $group [expr {[dict get $sums $group] + [get_property $pin arrival_max_rise]}]
-    dict incr counts $group
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set key [$net getName]
+    if {![dict exists $heads $key]} {
+      dict set heads $key [clock_head $net]
+    }
+    set head [dict get $heads $key]
+    if {$head ne ""} {
+      dict lappend members $head $pin
+    }
   }
-  if {[dict get $counts gated] == 0 || [dict get $counts ungated] == 0} {
-    error "clock balance: [dict get $counts gated] gated and [dict get $counts ungated] ungated registers"
+  if {![dict exists $members clock_gate_branch]} {
+    error "clock balance: no registers behind clock_gate_branch"
   }
-  return [list [expr {[dict get $sums gated] / [dict get $counts gated]}] \
-    [expr {[dict get $sums ungated] / [dict get $counts ungated]}]]
+  return $members
+}
+
+proc clock_group_means {members} {
+  estimate_parasitics -placement
+  set means {}
+  dict for {head pins} $members {
+    set sum 0.0
+    foreach pin $pins {
+      set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    dict set means $head [expr {$sum / [llength $pins]}]
+  }
+  return $means
 }
 
 proc balance_clock_trees {} {
   set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
   set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+  set members [clock_group_members]
+  set means [clock_group_means $members]
   set added 0
-  estimate_parasitics -placement
-  lassign [clock_group_means] gated ungated
-  set gap [expr {$gated - $ungated}]
-  utl::info FLW 983 [format "Clock means: gated %.1f ps, ungated %.1f ps." $gated $ungated]
-  while {$added < 8 && abs($gap) > 5} {
-    set branch [$block findInst [expr {$gap > 0 ? "clock_branch" : "clock_gate_branch"}]]
-    set input [$branch findITerm A]
-    set feed [$input getNet]
-    set delay [odb::dbInst_create $block $master clock_delay_$added]
-    lassign [$branch getLocation] x y
-    $delay setLocation $x [expr {$y + round(1.08 * ($added + 1) * [$block getDbUnitsPerMicron])}]
-    $delay setPlacementStatus PLACED
-    [$delay findITerm A] connect $feed
-    set net [odb::dbNet_create $block clock_delay_${added}_net]
-    $net setSigType CLOCK
-    [$delay findITerm Y] connect $net
-    $input disconnect
-    $input connect $net
-    assign_ndr -ndr clock_trunk -net [$net getName]
-    estimate_parasitics -placement
-    lassign [clock_group_means] gated ungated
-    set new_gap [expr {$gated - $ungated}]
-    utl::info FLW 984 [format "clock_delay_%d ahead of %s: gated %.1f ps, ungated %.1f ps." \
-      $added [$branch getName] $gated $ungated]
-    if {abs($new_gap) >= abs($gap)} {
-      # no better: take it out again
+  set serial 0
+  set stacked {}
+  for {set round 0} {$round < 8} {incr round} {
+    set latest [lindex [lsort -real -decreasing -stride 2 -index 1 $means] 0]
+    set target [dict get $means $latest]
+    utl::info FLW 998 [format "Round %d: latest group %s at %.1f ps, earliest at %.1f ps." \
+      $round $latest $target [tcl::mathfunc::min {*}[dict values $means]]]
+
+    # one delay buffer ahead of every early head
+    set trials {}
+    dict for {head mean} $means {
+      if {$target - $mean <= 5} continue
+      set inst [$block findInst $head]
+      set input [$inst findITerm A]
+      set feed [$input getNet]
+      set delay [odb::dbInst_create $block $master clock_delay_$serial]
+      set below [expr {[dict exists $stacked $head] ? [dict get $stacked $head] : 0}]
+      lassign [$inst getLocation] x y
+      $delay setLocation $x [expr {$y + round(1.08 * ($below + 1) * $micron)}]
+      $delay setPlacementStatus PLACED
+      [$delay findITerm A] connect $feed
+      set net [odb::dbNet_create $block clock_delay_${serial}_net]
+      $net setSigType CLOCK
+      [$delay findITerm Y] connect $net
+      $input disconnect
+      $input connect $net
+      assign_ndr -ndr clock_trunk -net [$net getName]
+      dict set trials $head [list $delay $feed $net $mean]
+      incr serial
+    }
+    if {![dict size $trials]} {
+      break
+    }
+
+    # keep the buffers that help
+    set new_means [clock_group_means $members]
+    set new_target [dict get $new_means $latest]
+    set kept 0
+    set means $new_means
+    dict for {head trial} $trials {
+      lassign $trial delay feed net mean
+      set new_mean [dict get $new_means $head]
+      if {$new_mean <= $new_target && $new_target - $new_mean < $target - $mean} {
+        utl::info FLW 984 [format "%s ahead of %s: %.1f ps to %.1f ps." \
+          [$delay getName] $head $mean $new_mean]
+        incr kept
+        incr added
+        dict incr stacked $head
+        continue
+      }
+      set input [[$block findInst $head] findITerm A]
       $input disconnect
       $input connect $feed
       odb::dbInst_destroy $delay
       odb::dbNet_destroy $net
-      estimate_parasitics -placement
-      utl::info FLW 985 "clock_delay_$added taken out again."
+      utl::info FLW 985 "Delay buffer ahead of $head taken out again."
+    }
+    if {$kept < [dict size $trials]} {
+      set means [clock_group_means $members]
+    }
+    if {!$kept} {
       break
     }
-    set gap $new_gap
-    incr added
   }
   global_connect
-  utl::info FLW 986 [format "%d clock delay buffers; gated minus ungated mean latency %.1f ps." $added $gap]
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  set earliest [tcl::mathfunc::min {*}[dict values $means]]
+  utl::info FLW 986 [format "%d clock delay buffers; group mean latencies %.1f to %.1f ps." \
+    $added $earliest $latest]
 }

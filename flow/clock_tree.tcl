@@ -1,4 +1,4 @@
-# Designed core_clk tree: trunk from the southwest corner to the die centre, then the tool's H-tree
+# Designed core_clk tree: trunk from the southwest corner to the die centre, then an H-tree to taps
 
 source $::env(FLOW_DIR)/padding.tcl
 
@@ -129,8 +129,8 @@ foreach inst [$block getInsts] {
 
 # Trunk buffers
 # The root sits by the core_clk pin and drives the trunk to the branch buffer at the die centre,
-# which drives every remaining sink and from which the tree builder grows the H-tree. On M6 and
-# M7 at double width the 230 um trunk needs no repeater.
+# from which the H-tree below fans out to the register taps. The tool's clock net repair puts one
+# repeater on the 230 um trunk.
 set die [$block getDieArea]
 set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
 set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
@@ -160,9 +160,104 @@ foreach stop $trunk_stops {
 }
 foreach iterm $sinks {
   $iterm disconnect
-  $iterm connect $previous
 }
-utl::info FLW 972 "Trunk of [llength $trunk_stops] buffers, [llength $sinks] sinks on [$previous getName]."
+utl::info FLW 972 "Trunk of [llength $trunk_stops] buffers to [$previous getName]."
+
+# Register regions
+# The core is cut four by four. A region with fewer registers than one leaf cluster joins the
+# nearest region that has more, to avoid a tap that the balancing must delay by a whole tree.
+set cluster_size 24
+set core [$block getCoreArea]
+set regions [dict create]
+foreach iterm $sinks {
+  lassign [[$iterm getInst] getLocation] x y
+  set column [expr {max(0, min(3, 4 * ($x - [$core xMin]) / [$core dx]))}]
+  set row [expr {max(0, min(3, 4 * ($y - [$core yMin]) / [$core dy]))}]
+  dict lappend regions "$column $row" $iterm
+}
+set small {}
+dict for {key members} $regions {
+  if {[llength $members] < $cluster_size} {
+    lappend small $key
+  }
+}
+foreach key $small {
+  lassign $key column row
+  set nearest ""
+  dict for {other members} $regions {
+    if {[lsearch -exact $small $other] >= 0} continue
+    lassign $other other_column other_row
+    set distance [expr {abs($other_column - $column) + abs($other_row - $row)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $other
+      set nearest_distance $distance
+    }
+  }
+  dict set regions $nearest [concat [dict get $regions $nearest] [dict get $regions $key]]
+  dict unset regions $key
+  utl::info FLW 992 "Region $key joins region $nearest."
+}
+
+proc centroid {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] sink_x sink_y
+    incr x $sink_x
+    incr y $sink_y
+  }
+  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
+# Quadrant and tap buffers
+# A tap buffer sits at the centroid of its registers, and a quadrant buffer halfway from the
+# branch buffer to the centroid of the quadrant's registers. With the quadrant buffers at the
+# centroids, the branch buffer drove about 420 um of wire with 85 to 93 ps slews at the quadrant
+# inputs (run r10's first trial), and the halfway points made the latest tap 12 ps earlier.
+# The branch and quadrant nets are long and get the trunk rule. The tool grows a small tree below
+# each tap.
+set quadrant_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
+set tap_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+set quadrants [dict create]
+dict for {key members} $regions {
+  lassign $key column row
+  dict lappend quadrants "[expr {$column / 2}] [expr {$row / 2}]" $key
+}
+set ::tap_nets {}
+dict for {quadrant keys} $quadrants {
+  set members {}
+  foreach key $keys {
+    set members [concat $members [dict get $regions $key]]
+  }
+  set name clock_quadrant_[join $quadrant _]
+  set inst [odb::dbInst_create $block $quadrant_master $name]
+  lassign [centroid $members] x y
+  $inst setLocation [expr {($centre_x + $x) / 2}] [expr {($centre_y + $y) / 2}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $previous
+  set quadrant_net [odb::dbNet_create $block ${name}_net]
+  $quadrant_net setSigType CLOCK
+  [$inst findITerm Y] connect $quadrant_net
+  lappend ::trunk_nets $quadrant_net
+
+  foreach key $keys {
+    set members [dict get $regions $key]
+    set name clock_tap_[join $key _]
+    set inst [odb::dbInst_create $block $tap_master $name]
+    $inst setLocation {*}[centroid $members]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $quadrant_net
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$inst findITerm Y] connect $net
+    foreach iterm $members {
+      $iterm connect $net
+    }
+    lappend ::tap_nets [$net getName]
+    utl::info FLW 993 "$name drives [llength $members] registers from [$quadrant_net getName]."
+  }
+}
+utl::info FLW 994 "H-tree of [dict size $quadrants] quadrant and [llength $::tap_nets] tap buffers."
 
 # Gate branch
 # A second branch buffer beside the first, fed by the trunk, drives every clock gate, and the tree
@@ -190,10 +285,10 @@ foreach net $::trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
-# Trees below the two branch buffers and on reg_clk
+# Trees below the taps and the gate branch, and on reg_clk
 # SLVT buffers throughout: in run r7 the LVT tree reached 498.5 ps of insertion at SS, against 350.
 set ::env(CTS_ARGS) [list \
-  -clk_nets "[$previous getName] [$gate_branch_net getName] reg_clk" \
+  -clk_nets "$::tap_nets [$gate_branch_net getName] reg_clk" \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
   -root_buf BUFx16f_ASAP7_75t_SL \
   -sink_clustering_enable \

@@ -138,14 +138,14 @@ proc repair_hold {margin} {
   set setup_bound {}
   for {set round 1} {$round <= 10} {incr round} {
     set misses [hold_misses $margin]
-    utl::info FLW 980 "Hold round $round: [llength $misses] register pins within $margin ps."
+    utl::info FLW 995 "Hold round $round: [llength $misses] register pins within $margin ps."
 
     # Setup slack is read for every pin before the first buffer goes in: read after each one, it
     # timed the whole design again for every pin, and round 1 had not ended after 20 minutes.
     set chosen {}
     foreach name $misses {
       if {[catch {get_pins $name} pin] || [llength $pin] != 1} {
-        utl::warn FLW 982 "Hold: no single pin $name."
+        utl::warn FLW 997 "Hold: no single pin $name."
         continue
       }
       if {[get_property $pin slack_max] < 35} {
@@ -172,7 +172,7 @@ proc repair_hold {margin} {
       break
     }
   }
-  utl::info FLW 981 "$buffer_count hold buffers in all; [dict size $setup_bound] pins left for want of setup slack."
+  utl::info FLW 996 "$buffer_count hold buffers in all; [dict size $setup_bound] pins left for want of setup slack."
   start_changes
   repair_timing -hold -hold_margin $margin -max_buffer_percent 1 -verbose
   route_changes $reports/5_1_grt_congestion_hold.rpt

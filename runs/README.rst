@@ -112,7 +112,18 @@ the tool.
      - not routed
      - not routed
      - not counted
+   * - r10
+     - r4's placement, the designed H-tree (4 quadrant and 15 tap buffers)
+       with balanced register groups, ICGx5 gates with 12 registers each
+     - clock tree with setup repair; insertion 339.5 ps and skew 71.6 ps at
+       SS on placement estimates, the clock report's first pass
+     - +0.2
+     - 0.0
+     - -31.4 on placement estimates, not repaired
+     - not routed
+     - not routed
+     - not counted
 
 Records: ``r1_trial_placement.rst``, ``r2_outline.rst``, ``r3_ci.rst``,
 ``r4_clock_tree.rst``, ``r5_route.rst``, ``r6_macro_clocks.rst``,
-``r7_route.rst``, ``r8_clock_gates.rst`` (r8 and r9).
+``r7_route.rst``, ``r8_clock_gates.rst`` (r8 and r9), ``r10_htree.rst``.

@@ -4,7 +4,7 @@ Llama-HOU is the hit-object and deferred-invoke unit of a ray-tracing shader cor
 
 <img src="runs/r7_route.png" width="480" alt="llama_hou after detailed routing, run r7">
 
-The block is **not signed off**. The frozen RTL has been taken through the designed clock tree, global and detailed routing to a GDS, and the whole sign-off run has been made on it in both modes at SS, TT and FF (run r7, SIGNOFF FAIL). Every failing item is listed below and in `signoff/pending`. The detailed route of r7 was stopped after its second pass and leaves thousands of routing violations and shorts, setup and hold are not met, and the clock tree and the cell count miss their targets. Run r8 rebuilt the clock tree, which now meets its skew target on placement estimates, and repaired hold at global route; it has not been routed in detail yet.
+The block is **not signed off**. The frozen RTL has been taken through the designed clock tree, global and detailed routing to a GDS, and the whole sign-off run has been made on it in both modes at SS, TT and FF (run r7, SIGNOFF FAIL). Every failing item is listed below and in `signoff/pending`. The detailed route of r7 was stopped after its second pass and leaves thousands of routing violations and shorts, setup and hold are not met, and the clock tree and the cell count miss their targets. Run r8 rebuilt the clock tree and repaired hold at global route, and run r10 built the designed H-tree, whose clock report passes at every corner on placement estimates; neither has been routed in detail yet.
 
 RTL freeze: the RTL in `rtl/` is frozen as of commit 5ae9d71. A later RTL change needs a reason from a report, a review row or a failing test, named in its commit.
 
@@ -24,11 +24,11 @@ The bench, sign-off and layout figures come from run r7, the frozen RTL routed t
 | core clock, SS, 5% OCV, 30 ps | no negative slack | -79.3 ps, 725 of 30,188 endpoints (TNS -17.2 ns) after extraction; +0.2 ps at global route after repair | r7 sign-off | **not met** |
 | hold, SS to FF | no negative slack | -91.4 ps at FF, 2,739 endpoints (-54.7 ns), mostly scan-in pins; not repaired. r8: +3.8 ps at global route after its final route, about 4,600 hold buffers | r7 sign-off, r8 | **not met** |
 | slew | Liberty and SDC limits | 1,752 pins over 320 ps at SS (worst 435 ps) | r7 sign-off | **not met** |
-| clock pin slew | at most 60 ps at TT | 4,615 of 14,159 clock pins over (worst 164.9 ps), all behind clock gates | r7 sign-off | **not met** |
+| clock pin slew | at most 60 ps at TT | 4,615 of 14,159 clock pins over (worst 164.9 ps), all behind clock gates. r10 after the tree, placement estimates: at most 47.7 ps | r7 sign-off, r10 | **not met** |
 | placed instances | about 50,000 | 98,008 standard cells, plus taps and fill; r8 104,053 at global route after hold and slew repair | r7, r8 | **not met** |
 | outline | 4:3 at 52% starting utilization | 264 x 198 um, 53.0% at floorplan | r4 | met |
 | SLVT share | at most 28% of instances | 0.83% (816 of 98,008 cells) | r7 | met |
-| core clock insertion and skew | at most 350 ps and 80 ps over registers and macro pins, SS to FF | extracted: SS 498.5 ps and 161.0 ps, TT 400.3 and 138.2, FF 350.1 and 131.4. r8 after the tree, placement estimates: SS 373.5 and 61.8, TT 298.6 and 52.4, FF 258.4 and 47.6 | r7, r8 | **not met** |
+| core clock insertion and skew | at most 350 ps and 80 ps over registers and macro pins, SS to FF | extracted: SS 498.5 ps and 161.0 ps, TT 400.3 and 138.2, FF 350.1 and 131.4. r10 after the tree, placement estimates: SS 339.5 and 71.6, TT 274.2 and 56.1, FF 240.4 and 48.5 | r7, r10 | **not met** after routing; met on placement estimates in r10 |
 | macro clocks behind a gate | none | none | r7 | met |
 | global route overflow | none before detailed routing | r7: 81 after five congestion rounds (M6 53, M4 27), routed in detail as it was. r8: 0 after the stage's final route | r7, r8 | r8 met, r7 not |
 | detailed route | no violation, no short | 9,429 violations after two passes (stopped), 553 shorts at sign-off | r7 | **not met** |
@@ -44,20 +44,21 @@ Done:
 - The whole RTL at full size (`rtl/`), frozen, with the eleven macros behind wrappers and the project's own models of the three macro types (`models/`).
 - The self-checking testbench and reference model (`tb/`, directed cases in `tests/cases/`), eleven runs, with the sustained workload giving the rate and latency figures above, and coverage above 99% of lines and branches.
 - Constraints for both modes (`constraints/`), and the flow (`flow/`, `Makefile`): designed macro placement, pins by interface and side, the power grid with M8 supply pins and narrow M7 straps between reserved tracks, routing obstructions on one M7 track in four, padding before every legalization, scan flops and eight chains stitched by placement.
-- The designed `core_clk` tree (`flow/clock_tree.tcl`, `flow/clock_balance.tcl`): root by the pin, a double-width M6/M7 trunk to the die centre, the tool's H-tree below it, clock gates cloned to the leaf level and grown on a tree of their own from a second branch buffer, the two trees balanced by their mean latency, each macro on its own buffer from an ungated tap, SLVT clock cells, and every clock net above the leaves routed on M6 and M7.
+- The designed `core_clk` tree (`flow/clock_tree.tcl`, `flow/clock_balance.tcl`): root by the pin, a double-width M6/M7 trunk to the die centre, an H-tree of four quadrant and fifteen tap buffers placed over the register groups, the tool's small trees below the taps, clock gates cloned to the leaf level and grown on a tree of their own from a second branch buffer, every group balanced by its mean latency, each macro on its own buffer from an ungated tap, SLVT clock cells, and every clock net above the leaves routed on M6 and M7.
 - The project's own checks, each seen to fail on its bad input (the `-bad` targets, together `make checks-bad`): `make check-floorplan` (floorplan and scan targets), `make check-layout` (SLVT share, placed instances), `make clock-report` (insertion and skew over every `core_clk` sink, registers and macro clock pins, at SS, TT and FF, with the clock gate inputs shown apart, and no macro clock behind a gate), `make scan-shift` (every chain flushed in Icarus on the layout netlist), `make compliance` (clock-trunk wirelength by layer, wires on reserved M7 tracks, padding) and `make xcheck` (four-state power-up run).
 - CI (`.ci/run`): lock, design, bench, mutants and coverage sign-off, the flow through global placement with its own stops, early sign-off on the placed database, and the floorplan and scan check with its failing case.
 - The project's own global route stage (`flow/global_route.tcl`): unbuffered input ports and `scan_en` buffered before routing, five congestion rounds with less layer adjustment on M5 to M7, slew repair with a 25% margin, setup repair, and hold repair in bulk rounds on global-route parasitics, each repair routed incrementally. The stage ends with a fresh route of the repaired database and one more hold pass. In run r8 that route had no overflow, and hold was +3.8 ps at global route.
 - Run r7: the frozen RTL routed to GDS, and the whole sign-off run in both modes at SS, TT and FF made on it to its end (`runs/r7_route.rst`, `runs/signoff.csv`): 22 checks pass, and every failing item is listed in `signoff/pending`.
 - Run r8 (`runs/r8_clock_gates.rst`): the clock tree rebuilt with the clock gates on their own tree, which brought the registers' spread at SS from 119.9 ps (r6) to 48.2 ps and the skew over registers and macro pins to 61.8 ps on placement estimates, and the global route stage with hold repair.
+- Run r10 (`runs/r10_htree.rst`): the designed H-tree of the plan, four quadrant and fifteen tap buffers placed by the script, the tool's trees below the taps, register groups balanced by delay buffers, ICGx5 gates with 12 registers each. Its clock report passes at SS, TT and FF on placement estimates (SS 339.5 ps and 71.6 ps), clock-pin slew at TT is at most 47.7 ps, and setup met after the tree's repair.
 - Flow stages are redone when the content of their inputs changes (`scripts/stage_stamps.py`, below).
 
 Open:
-- Routing. The detailed route of r7 was stopped after its second pass (9,429 violations; the full route needs about three hours and 40 GB), so sign-off finds 553 shorts, one of them between VDD and VSS, and the routing and DRC checks fail. Run r8's global-route database, with no overflow after its final route, is ready for the full route.
+- Routing. The detailed route of r7 was stopped after its second pass (9,429 violations; the full route needs about three hours and 40 GB), so sign-off finds 553 shorts, one of them between VDD and VSS, and the routing and DRC checks fail. Run r8's global-route database, with no overflow after its final route, is ready for the full route; r10's better tree has not been through the global route stage yet.
 - Setup: -79.3 ps at SS after extraction in r7 (725 endpoints), against +0.2 ps on global-route parasitics; r8 reads -34.4 ps at global route after its final route and hold repair. On r7's worst path, 15 ps of the gap came from a clock tap overloaded by clock gates (which r8 removes) and the rest from nets that the stopped detailed route made twice as heavy as the global route's estimate.
 - Hold is met on global-route parasitics in r8 but has not been measured after extraction; r7, unrepaired, misses by 91.4 ps at FF.
 - Slew: 1,752 pins over 320 ps at SS in r7. r8 repairs with a 25% margin and buffers `scan_in[4]` and `scan_in[7]`; neither is measured after extraction yet.
-- The clock tree misses its insertion target: r8 reaches 373.5 ps at SS on placement estimates (r7 extracted 498.5 ps), where the tool's six H-tree levels take about 150 ps against the plan's 80. The clock pins behind gates saw up to 164.9 ps of slew at TT in r7 and 84.7 ps in r8 on estimates, against 60; the flow now uses ICGx5 gates with 12 registers each, which no run has built yet.
+- The clock tree is not measured after routing since r7. r10 passes on placement estimates with 10.5 ps of insertion to spare at SS, and routing made r7's tree about 35 ps later than its estimate, so insertion is expected to miss once routed. The index macros are the latest sinks, since the balancing counts registers only.
 - The compliance report finds 118.4 um of clock trunk wire off M6 and M7 in r7: the detailed router's pin access to the H-tree buffers, outside their outlines.
 - The design has about twice the planned 50,000 instances. No accepted tracker size reaches the target (87,689 cells at 32 entries), and the tracker stays at the planned 40, as `doc/plan.rst` explains. After hold and slew repair r8 has 104,053 standard cells, over the 100,000 ceiling that `make check-layout` holds.
 - Review item DR-7 has the clock reports of r4, r6, r7 and r8 and stays open (`doc/design_review.rst`). DR-8 and R-7 have their run: the static drop with sources on the M8 pins is 1.65% on VDD and 1.74% on VSS in r7, within 2.5%.

@@ -10,7 +10,7 @@ RTL freeze: the RTL in `rtl/` is frozen as of commit 5ae9d71. A later RTL change
 
 ## Targets and results
 
-The bench, sign-off and layout figures come from run r7, the frozen RTL routed to GDS from run r6's clock tree (commit 852842f's flow), and its whole sign-off run on commit 0dce6ea's configuration (`runs/signoff.csv`). The coverage and mutant figures come from the functional sign-off run on the same RTL and bench (commit 859b47c), whose checks r7's run passed again. Figures marked r8 come from run r8 (commit ce5de8e's flow), which stops at global route. `runs/` holds the run records.
+The bench, sign-off and layout figures come from run r7, the frozen RTL routed to GDS from run r6's clock tree (commit 852842f's flow), and its whole sign-off run on commit 0dce6ea's configuration (`runs/signoff.csv`). The coverage and mutant figures come from the functional sign-off run on the same RTL and bench (commit 859b47c), whose checks r7's run passed again. Figures marked r8 come from run r8 (the clock tree of commit 36a0aae, the global route stage of commits ce5de8e and 19f54de), which stops at global route, and those marked r10 from run r10 (commit 8cc6a69's clock tree), which stops after the clock tree. `runs/` holds the run records.
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|

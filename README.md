@@ -55,13 +55,13 @@ Done:
 
 Open:
 - Routing. The detailed route of r7 was stopped after its second pass (9,429 violations; the full route needs about three hours and 40 GB), so sign-off finds 553 shorts, one of them between VDD and VSS, and the routing and DRC checks fail. Run r8's global-route database, with no overflow after its final route, is ready for the full route; r10's better tree has not been through the global route stage yet.
-- Setup: -79.3 ps at SS after extraction in r7 (725 endpoints), against +0.2 ps on global-route parasitics; r8 reads -34.4 ps at global route after its final route and hold repair. On r7's worst path, 15 ps of the gap came from a clock tap overloaded by clock gates (which r8 removes) and the rest from nets that the stopped detailed route made twice as heavy as the global route's estimate.
-- Hold is met on global-route parasitics in r8 but has not been measured after extraction; r7, unrepaired, misses by 91.4 ps at FF.
+- Setup: -79.3 ps at SS after extraction in r7 (725 endpoints), against +0.2 ps on global-route parasitics; r8 reads -34.4 ps at global route after its final route and hold repair. On r7's worst path, about 15 ps of the gap came from a clock tap overloaded by clock gates (which r8 removes) and the rest from nets that the stopped detailed route made twice as heavy as the global route's estimate.
+- Hold is met on global-route parasitics in r8 but has not been measured after extraction; r7, unrepaired, misses by 91.4 ps at FF. The global route stage has not yet been run whole in its final form: in r8 its final route ran on its own (`START=final`).
 - Slew: 1,752 pins over 320 ps at SS in r7. r8 repairs with a 25% margin and buffers `scan_in[4]` and `scan_in[7]`; neither is measured after extraction yet.
 - The clock tree is not measured after routing since r7. r10 passes on placement estimates with 10.5 ps of insertion to spare at SS, and routing made r7's tree about 35 ps later than its estimate, so insertion is expected to miss once routed. The index macros are the latest sinks, since the balancing counts registers only.
 - The compliance report finds 118.4 um of clock trunk wire off M6 and M7 in r7: the detailed router's pin access to the H-tree buffers, outside their outlines.
 - The design has about twice the planned 50,000 instances. No accepted tracker size reaches the target (87,689 cells at 32 entries), and the tracker stays at the planned 40, as `doc/plan.rst` explains. After hold and slew repair r8 has 104,053 standard cells, over the 100,000 ceiling that `make check-layout` holds.
-- Review item DR-7 has the clock reports of r4, r6, r7 and r8 and stays open (`doc/design_review.rst`). DR-8 and R-7 have their run: the static drop with sources on the M8 pins is 1.65% on VDD and 1.74% on VSS in r7, within 2.5%.
+- Review item DR-7 has the clock reports of r4, r6, r7, r8 and r10 and stays open (`doc/design_review.rst`). DR-8 and R-7 have their run: the static drop with sources on the M8 pins is 1.65% on VDD and 1.74% on VSS in r7, within 2.5%.
 - Clock gating is explicit only: `hou_clock_gate` on the tracker's entry keys and lookup queue and on the configuration registers. Yosys's clock-gate inference is not used.
 - CI takes about 40 minutes against an aim of 20, most of it the flow through global placement.
 - `make signoff` has not been run from a clean checkout to its end; it would take longer than one working session. Run r7 was driven stage by stage from r6's clock-tree database, with the global route stage restarted twice and the detailed route's limit given on the command line, as its record says.

@@ -18,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 .PHONY: all synth floorplan global-place place cts check-floorplan check-floorplan-bad \
 	placed-timing early picture clean-flow model model-variants bench xcheck count-cells \
-	route final check-layout check-layout-bad compliance compliance-bad \
+	route eco final check-layout check-layout-bad compliance compliance-bad \
 	scan-shift scan-shift-bad clock-report clock-report-bad signoff checks-bad grt-trial \
 	stamps-sync stamps-status stamps-record stamps-bad bench-assert bench-assert-bad \
 	handoff handoff-check handoff-check-bad
@@ -101,7 +101,19 @@ route: cts $(RESULTS)/5_1_grt.odb
 	+$(AFTER_SYNTH) route
 	$(STAMPS) record route
 
-final: route
+# The ECO stage repairs timing on the extracted routed database and writes 5_route.odb again, with
+# the detailed router's own database kept as 5_route_pre_eco.odb, which marks the stage as done.
+$(RESULTS)/5_3_fillcell.odb:
+
+$(RESULTS)/5_route_pre_eco.odb: $(RESULTS)/5_3_fillcell.odb
+	mkdir -p $(LOGS) $(REPORTS)
+	RESULTS=$(RESULTS) REPORTS=$(REPORTS) FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(CURDIR)/flow PROJECT_DIR=$(CURDIR) \
+		openroad -exit -no_init -threads $(NUM_CORES) flow/eco.tcl > $(LOGS)/5_4_eco.log
+	$(STAMPS) record eco
+
+eco: route $(RESULTS)/5_route_pre_eco.odb
+
+final: eco
 	+$(AFTER_SYNTH) finish
 	$(STAMPS) record final
 

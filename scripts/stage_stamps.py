@@ -28,6 +28,7 @@ STAGES = [
     ("cts", ["4_1_cts.odb", "4_cts.odb", "4_cts.sdc"]),
     ("global-route", ["5_1_grt_routed.odb?", "5_1_grt_setup.odb?", "5_1_grt.sdc", "5_1_grt.odb"]),
     ("route", ["5_2_route.odb", "5_3_fillcell.odb", "5_route.odb", "5_route.sdc"]),
+    ("eco", ["5_route_pre_eco.sdc", "5_route_pre_eco.odb"]),
     ("final", ["6_1_fill.v?", "6_1_fill.odb", "6_1_fill.sdc", "6_final.sdc", "logs/6_report.log",
                "6_final.odb", "6_final.def", "6_final.v", "6_final.spef?", "6_1_merged.gds",
                "6_final.gds"]),
@@ -35,7 +36,12 @@ STAGES = [
 STAGE_NAMES = [name for name, _ in STAGES]
 
 # the project's own stage scripts, which the flow configuration does not name
-OWN_SCRIPTS = {"global-route": ["flow/global_route.tcl"]}
+OWN_SCRIPTS = {"global-route": ["flow/global_route.tcl"], "eco": ["flow/eco.tcl"]}
+
+# The ECO stage writes the route stage's database again in place and keeps the detailed router's
+# own copy under another name. When the ECO is stale and the route is not, that copy is put back
+# rather than removed, since the route stage would otherwise run again from its global route.
+KEPT_COPIES = {"eco": {"5_route_pre_eco.odb": "5_route.odb", "5_route_pre_eco.sdc": "5_route.sdc"}}
 
 # hooks by the flow step in their names, PRE_<STEP>_TCL and POST_<STEP>_TCL
 HOOK_STAGES = {
@@ -298,6 +304,13 @@ def print_rows(rows):
         print(f"{stage:14} {'fresh' if fresh else 'stale'}  {reason}")
 
 
+def put_back(flow, stage):
+    for copy, original in KEPT_COPIES[stage].items():
+        if flow.path(copy).exists():
+            os.replace(flow.path(copy), flow.path(original))
+            print(f"stamps: {original} put back from {copy}")
+
+
 def sync(flow, keep):
     current = manifests(flow.root, flow.make_settings)
 
@@ -306,11 +319,20 @@ def sync(flow, keep):
     if built and not flow.stamps.is_dir():
         raise StampError(f"{flow.results} holds results but no stamps: record the stages that they "
                          "match with 'make stamps-record RECORD=...', or remove them with 'make clean-flow'")
+    # An ECO stopped between its renames leaves a copy without its original.
+    for stage, copies in KEPT_COPIES.items():
+        if any(flow.path(copy).exists() and not flow.path(original).exists() for copy, original in copies.items()):
+            put_back(flow, stage)
     rows = survey(flow, current)
     print_rows(rows)
     fresh = [stage for stage, is_fresh, _ in rows if is_fresh]
     stale = [stage for stage, is_fresh, _ in rows if not is_fresh]
     results = dict(STAGES)
+    if not keep:
+        owners = {name.rstrip("?"): stage for stage, names in STAGES for name in names}
+        for stage in stale:
+            if stage in KEPT_COPIES and all(owners[name] in fresh for name in KEPT_COPIES[stage].values()):
+                put_back(flow, stage)
 
     # Fresh results get the current time, one step apart in flow order, so that the flow sees each
     # one newer than the results before it and than every committed file.
@@ -365,6 +387,7 @@ def record(flow, stage, now=False):
 
 def selftest(make_settings):
     hook = "flow/cts_post.tcl"
+    eco = "flow/eco.tcl"
     expected = STAGE_NAMES[STAGE_NAMES.index("cts"):]
     failures = []
 
@@ -406,6 +429,23 @@ def selftest(make_settings):
                      if flow.path(name).exists())
         expect(oldest > (copy / hook).stat().st_mtime, f"every result is newer than {hook}")
         expect(newest <= time.time(), "no result is dated in the future")
+
+        print(f"== {eco} changed by one byte, after the ECO rewrote the routed database")
+        flow.path("5_route_pre_eco.odb").write_text("detailed route")
+        flow.path("5_route.odb").write_text("detailed route and ECO")
+        with open(copy / eco, "ab") as handle:
+            handle.write(b"\n")
+        rows = sync(flow, keep=False)
+        stale = [stage for stage, fresh, _ in rows if not fresh]
+        expect(stale == ["eco", "final"], "exactly eco, final are stale")
+        expect(flow.path("5_route.odb").read_text() == "detailed route", "sync puts the detailed route's 5_route.odb back")
+        kept = all(flow.path(name).exists() for stage, results in STAGES if stage not in stale for name in results)
+        removed = not any(flow.path(name).exists() for stage in stale for name in dict(STAGES)[stage])
+        expect(kept and removed, "sync keeps the route stage's results and removes those of eco and final")
+        for stage in stale:
+            for name in dict(STAGES)[stage]:
+                flow.path(name).touch()
+            record(flow, stage)
 
         print(f"== {hook} changed by one byte")
         with open(copy / hook, "ab") as handle:

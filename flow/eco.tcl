@@ -1,0 +1,453 @@
+# ECO stage: repair the setup and hold misses that extraction shows on the routed database, route
+# the changes, and write 5_route.odb and 5_route.sdc again for the flow's final stage.
+# Run from the project folder as:
+#   RESULTS=folder REPORTS=folder FLOW_HOME=... FLOW_DIR=flow PROJECT_DIR=. openroad -exit -no_init -threads N flow/eco.tcl
+#
+# The detailed router's own database is kept as 5_route_pre_eco.odb and .sdc.
+
+set script [file normalize [info script]]
+
+proc memory {} {
+  set file [open /proc/self/status]
+  set status [read $file]
+  close $file
+  regexp {VmRSS:\s+(\d+)} $status -> rss
+  regexp {VmHWM:\s+(\d+)} $status -> peak
+  return [list [expr {$rss / 1024}] [expr {$peak / 1024}]]
+}
+
+# Extraction session
+# OpenRCX runs in a session of its own that reads only the database, so that its RC network never
+# enters the database that this stage writes.
+if {[info exists ::env(ECO_EXTRACT)]} {
+  lassign $::env(ECO_EXTRACT) odb spef
+  read_db $odb
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  write_spef $spef
+  utl::info FLW 903 "Extraction peak memory [lindex [memory] 1] MB."
+  exit
+}
+
+source scripts/read_libraries.tcl
+set results $::env(RESULTS)
+set reports $::env(REPORTS)
+# The global route stage's margin, as the plan's Timing section derives it
+set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 6}]
+
+# Steps with their time and memory, for the log and the report
+set steps {}
+set step_start [clock seconds]
+proc step {name {session_peak ""}} {
+  global steps step_start
+  set seconds [expr {[clock seconds] - $step_start}]
+  lassign [memory] rss peak
+  if {$session_peak ne ""} {
+    set rss -
+    set peak $session_peak
+  }
+  lappend steps [list $name $seconds $rss $peak]
+  utl::info FLW 904 "Step $name: $seconds s, $rss MB resident, peak $peak MB."
+  set step_start [clock seconds]
+}
+
+# Slack by corner, in ps
+set figures {}
+proc record_figures {label} {
+  global figures
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    set row {}
+    foreach check {max min} {
+      lappend row [expr {[sta::worst_slack_scene $scene $check] * 1e12}] \
+        [expr {[sta::total_negative_slack_scene_cmd $scene $check] * 1e9}]
+    }
+    dict set figures $label $corner $row
+    utl::info FLW 905 [format "%s, %s: setup WNS %.1f ps, TNS %.2f ns; hold worst %.1f ps, TNS %.2f ns." \
+      $label $corner {*}$row]
+  }
+  dict set figures $label misses [list [sta::endpoint_violation_count max] [sta::endpoint_violation_count min]]
+  utl::info FLW 906 "$label: [sta::endpoint_violation_count max] setup and [sta::endpoint_violation_count min] hold endpoints miss."
+  # Neither the Liberty nor the SDC sets a fanout limit, and the fanout count crashed in
+  # CheckFanouts::check (signal 11) on run r7's routed database, so only slew and capacitance count.
+  set electrical [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  dict set figures $label electrical $electrical
+  utl::info FLW 916 "$label: [lindex $electrical 0] slew and [lindex $electrical 1] capacitance violations."
+}
+
+proc violated {label} {
+  global figures
+  if {[tcl::mathop::+ {*}[dict get $figures $label electrical]] > 0} {
+    return 1
+  }
+  foreach corner {slow fast} {
+    lassign [dict get $figures $label $corner] setup - hold -
+    if {$setup < 0 || $hold < 0} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Parasitics of the routed wires, read for each corner, since a single read left a block's hold at
+# the fast corner 6 ps off sign-off's. Reducing them as they are read changed no figure of run r7
+# and saved a gigabyte.
+proc extract {odb} {
+  global script
+  set spef [file rootname $odb].spef
+  set ::env(ECO_EXTRACT) [list $odb $spef]
+  set output [exec openroad -exit -no_init -threads [ord::thread_count] $script 2>@ stderr]
+  unset ::env(ECO_EXTRACT)
+  puts $output
+  if {![regexp {FLW-0903\] Extraction peak memory (\d+) MB} $output -> peak]} {
+    error "extraction of $odb ended without its closing line"
+  }
+  step "extraction in its own session" $peak
+  foreach corner {slow fast} {
+    read_spef -reduce -corner $corner $spef
+  }
+  file delete $spef
+  step "read_spef for slow and fast"
+}
+
+# A checksum of the pins of every signal net with their cells' masters, places and orientations.
+# Listed in full, these pins took 350 MB more on run r7.
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set terms {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend terms [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        [$inst getLocation] [$inst getOrient]]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend terms [$bterm getName]
+    }
+    dict set pins [$net getName] [zlib crc32 [lsort $terms]]
+  }
+  return $pins
+}
+
+# Register pins within the hold margin, as the global route stage finds them; macro pins are left
+# to repair_timing.
+proc hold_misses {margin} {
+  set report [file join $::env(REPORTS) 5_eco_hold.rpt]
+  report_checks -path_delay min -group_path_count 100000 -endpoint_path_count 1 -format end \
+    -slack_max $margin > $report
+  set misses {}
+  set endpoints 0
+  set file [open $report]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^(\S+) \((\S+)\)\s+\S+\s+\S+\s+-?[0-9.]+} $line -> pin cell]} {
+      incr endpoints
+      if {[string match *_ASAP7_* $cell]} {
+        lappend misses $pin
+      }
+    }
+  }
+  close $file
+  if {!$endpoints && [sta::worst_slack_cmd min] < $margin * 1e-12} {
+    error "hold: worst slack [sta::worst_slack_cmd min] s, but no endpoint read from $report"
+  }
+  return $misses
+}
+
+proc write_report {notes} {
+  global figures steps
+  set file [open [file join $::env(REPORTS) 5_eco.rpt] w]
+  puts $file "ECO on the routed database\n"
+  puts $file [format "%-30s %-6s %15s %15s %17s %15s" database corner "setup WNS (ps)" "setup TNS (ns)" \
+    "hold worst (ps)" "hold TNS (ns)"]
+  dict for {label corners} $figures {
+    foreach corner {slow fast} {
+      puts $file [format "%-30s %-6s %15.1f %15.2f %17.1f %15.2f" $label $corner {*}[dict get $corners $corner]]
+    }
+  }
+  puts $file ""
+  dict for {label corners} $figures {
+    lassign [dict get $corners misses] setup hold
+    lassign [dict get $corners electrical] slew cap
+    puts $file "$label: $setup setup and $hold hold endpoints miss; $slew slew and $cap capacitance violations"
+  }
+  puts $file ""
+  foreach note $notes {
+    puts $file $note
+  }
+  puts $file ""
+  puts $file [format "%-44s %8s %12s %9s" step seconds "resident MB" "peak MB"]
+  foreach row $steps {
+    puts $file [format "%-44s %8s %12s %9s" {*}$row]
+  }
+  close $file
+}
+
+# Load
+set ::env(MIN_ROUTING_LAYER) M2
+set ::env(MAX_ROUTING_LAYER) M7
+read_db $results/5_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_DIR)/constraints/func.sdc
+set_propagated_clock [all_clocks]
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+source $::env(FLOW_DIR)/global_route_pre.tcl
+step load
+
+extract $results/5_route.odb
+record_figures "detailed route"
+report_checks -path_delay max -corner slow -group_path_count 3 -format full_clock_expanded -digits 1
+report_checks -path_delay min -corner fast -group_path_count 3 -format full_clock_expanded -digits 1
+step report
+
+
+if {![violated "detailed route"]} {
+  utl::info FLW 907 "No setup or hold miss after extraction, so the routed database is kept as it is."
+  file copy -force $results/5_route.sdc $results/5_route_pre_eco.sdc
+  file copy -force $results/5_route.odb $results/5_route_pre_eco.odb
+  write_report {"No miss: 5_route.odb is the detailed router's database unchanged."}
+  exit
+}
+
+# Repair
+set block [ord::get_db_block]
+remove_fillers
+set before [net_pins]
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+step "fillers removed, nets listed"
+
+global_route -start_incremental
+step "incremental global route started"
+
+# Slew and capacitance on the extracted wires. Run r7's extracted slews at SS were up to 115 ps over
+# the limit where the global-route estimate had none; the margin covers the difference between this
+# extraction and sign-off's.
+repair_design -slew_margin 5 -cap_margin 5 -verbose
+step "design repair"
+
+# The router takes its routes of unchanged nets from the guides, and on run r7 these missed pins
+# that straddle a routing cell's edge (tracker/_07342_ and tracker/net15981), so rebuffering stopped
+# with RSZ-0074. Setup is repaired by sizing, threshold voltage and pin swaps, which keep every net.
+repair_timing -setup -setup_margin 0 -repair_tns 10 -skip_buffering -skip_buffer_removal -skip_gate_cloning \
+  -verbose
+step "setup repair"
+
+# Hold, in bulk rounds first, as in the global route stage: each round puts one buffer on every
+# register pin within the margin, and skips a pin whose setup slack could not pay for it. On run
+# r7's routed database repair_timing alone fixed about 20 endpoints a minute, and it stopped at its
+# buffer limit (RSZ-0060) with the worst endpoint unchanged, so it only takes what the rounds leave.
+set hold_buffers 0
+set setup_bound {}
+set unmatched {}
+# A pin short by more than 15 ps gets the platform's hold buffer HB4xp67 (34 ps at FF and 67 ps at
+# SS into a light load in the Liberty tables, against 13 ps at FF for BUFx2), if its setup slack can
+# pay twice the SS delay: on run r7's database five rounds of BUFx2 alone took the worst scan link only from -91.4 to
+# -73.8 ps with 14,315 buffers. The platform keeps the xp cells out of synthesis and repair; here
+# they are named one at a time.
+set delay_cell HB4xp67_ASAP7_75t_R
+set delay_cells 0
+for {set round 1} {$round <= 5} {incr round} {
+  set chosen {}
+  set misses [hold_misses $hold_margin]
+  foreach name $misses {
+    if {[catch {get_pins $name} pin] || [llength $pin] != 1} {
+      utl::warn FLW 915 "Hold: no single pin $name."
+      dict set unmatched $name 1
+      continue
+    }
+    set setup [get_property $pin slack_max]
+    if {$setup < 35} {
+      dict set setup_bound $name 1
+      continue
+    }
+    set cell BUFx2_ASAP7_75t_R
+    if {[get_property $pin slack_min] < $hold_margin - 15 && $setup > 150} {
+      set cell $delay_cell
+    }
+    lappend chosen [list $pin $cell]
+  }
+  utl::info FLW 908 "Hold round $round: [llength $misses] register pins within $hold_margin ps,\
+    [llength $chosen] get a buffer."
+  if {![llength $chosen]} {
+    break
+  }
+  foreach choice $chosen {
+    lassign $choice pin cell
+    incr hold_buffers
+    if {$cell eq $delay_cell} {
+      incr delay_cells
+    }
+    insert_buffer -buffer_cell $cell -load_pins $pin \
+      -buffer_name eco_hold_$hold_buffers -net_name eco_hold_${hold_buffers}_net
+  }
+}
+utl::info FLW 918 "$hold_buffers hold buffers in the bulk rounds, $delay_cells of them $delay_cell."
+step "hold buffers on $hold_buffers pins"
+
+# The buffer limit ends repair_timing with RSZ-0060, which leaves what it has inserted in place.
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 1 -verbose} message]} {
+  if {$message ne "RSZ-0060"} {
+    error $message
+  }
+  utl::warn FLW 917 "Hold repair stopped at its buffer limit (RSZ-0060)."
+}
+step "hold repair"
+
+# Only new and resized cells may move, so unchanged cells are locked around the legalization.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] &&
+      [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+source $::env(FLOW_DIR)/padding.tcl
+detailed_placement -max_displacement {2000 400}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+step "detailed placement"
+
+set added 0
+set resized 0
+set added_masters {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    incr added
+    dict incr added_masters [[$inst getMaster] getName]
+  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+    incr resized
+  }
+}
+set removed [expr {[dict size $masters] - ([llength [$block getInsts]] - $added)}]
+
+# Every net whose pins changed or moved loses its wires, so that the detailed router routes it again.
+set rerouted 0
+dict for {name terms} [net_pins] {
+  if {[dict exists $before $name] && [dict get $before $name] eq $terms} {
+    continue
+  }
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
+  }
+}
+set changes [list \
+  "$added cells added ($hold_buffers of them in the bulk hold rounds), $resized resized, $removed removed." \
+  "Added by master: [join [lsort -stride 2 -index 1 -integer -decreasing $added_masters] {, }]." \
+  "[dict size $setup_bound] hold endpoints left for want of setup slack,\
+    [dict size $unmatched] for want of a single pin." \
+  "$rerouted nets lose their wires."]
+foreach line $changes {
+  utl::info FLW 909 $line
+}
+step "wires of changed nets destroyed"
+
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_eco_congestion.rpt
+step "incremental global route ended"
+record_figures "ECO repair, not yet routed"
+step "report after repair"
+
+if {[info exists ::env(ECO_STOP_BEFORE_ROUTE)] && $::env(ECO_STOP_BEFORE_ROUTE) eq "1"} {
+  write_db $results/5_eco_unrouted.odb
+  set note "Stopped before detailed route (ECO_STOP_BEFORE_ROUTE=1): 5_route.odb is unchanged, and\
+    the repaired database without its new routes is 5_eco_unrouted.odb."
+  utl::warn FLW 913 $note
+  step "database written"
+  write_report [concat $changes [list $note]]
+  exit
+}
+
+# Detailed route with the flow's arguments
+# On a routed block the route can stop with DRT-1231 on the pin of a net that the ECO never
+# touched. Such nets lose their wires too, and the route runs again.
+proc route_in_detail {} {
+  set block [ord::get_db_block]
+  set log [file join $::env(REPORTS) 5_eco_route.log]
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    utl::teeFileBegin $log
+    set failed [catch {
+      detailed_route -output_drc $::env(REPORTS)/5_eco_route_drc.rpt -output_maze $::env(RESULTS)/maze.log \
+        -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
+    } message]
+    utl::teeFileEnd
+    if {!$failed} {
+      return
+    }
+    if {$message ne "DRT-1231"} {
+      error $message
+    }
+    set file [open $log]
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $file]]
+    close $file
+    set nets {}
+    foreach {- name} $pins {
+      set iterm [$block findITerm $name]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "DRT-1231 on $name, which is no connected cell pin"
+      }
+      dict set nets [[$iterm getNet] getName] [$iterm getNet]
+    }
+    if {![dict size $nets]} {
+      error "DRT-1231, but no pin was read from $log"
+    }
+    dict for {name net} $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    utl::warn FLW 914 "DRT-1231 on attempt $attempt: [dict size $nets] more nets lose their wires."
+  }
+  error "detailed route stopped with DRT-1231 three times"
+}
+
+source $::env(FLOW_DIR)/padding.tcl
+route_in_detail
+step "detailed route"
+
+for {set round 1} {$round <= 5 && [repair_antennas]} {incr round} {
+  route_in_detail
+  step "antenna repair and detailed route, round $round"
+}
+check_antennas -report_file $reports/5_eco_antennas.log
+if {![design_is_routed]} {
+  error "Design has unrouted nets."
+}
+
+# the platform's FILL_CELLS for the Vt flavours of ASAP7_USE_VT
+set fill_cells {}
+foreach vt {L R SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fill_cells
+check_placement
+global_connect
+write_db $results/5_route_eco.odb
+write_sdc -no_timestamp $results/5_route_eco.sdc
+step "fill and database written"
+
+extract $results/5_route_eco.odb
+record_figures "ECO routed"
+report_checks -path_delay max -corner slow -group_path_count 3 -format full_clock_expanded -digits 1
+report_checks -path_delay min -corner fast -group_path_count 3 -format full_clock_expanded -digits 1
+step "final report"
+
+# The detailed router's database is kept, and the ECO's takes its name.
+file rename -force $results/5_route.sdc $results/5_route_pre_eco.sdc
+file rename $results/5_route_eco.sdc $results/5_route.sdc
+file rename -force $results/5_route.odb $results/5_route_pre_eco.odb
+file rename $results/5_route_eco.odb $results/5_route.odb
+write_report $changes

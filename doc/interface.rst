@@ -107,7 +107,8 @@ Ports
    * - ``mem_req_tag``
      - out
      - 6
-     - tag of the read
+     - tag of the read: the tracker entry number, six bits for the largest
+       accepted tracker of 56 entries; at 32 entries bit 5 is always zero
    * - ``mem_rsp_valid``
      - in
      - 1

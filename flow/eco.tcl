@@ -22,6 +22,8 @@ proc memory {} {
 if {[info exists ::env(ECO_EXTRACT)]} {
   lassign $::env(ECO_EXTRACT) odb spef
   read_db $odb
+  source $::env(FLOW_DIR)/plain_names.tcl
+  plain_names
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
   write_spef $spef
@@ -195,6 +197,8 @@ set_propagated_clock [all_clocks]
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 source $::env(FLOW_DIR)/global_route_pre.tcl
+source $::env(FLOW_DIR)/plain_names.tcl
+set renamed [plain_names]
 step load
 
 extract $results/5_route.odb
@@ -208,7 +212,13 @@ if {![violated "detailed route"]} {
   utl::info FLW 907 "No setup or hold miss after extraction, so the routed database is kept as it is."
   file copy -force $results/5_route.sdc $results/5_route_pre_eco.sdc
   file copy -force $results/5_route.odb $results/5_route_pre_eco.odb
-  write_report {"No miss: 5_route.odb is the detailed router's database unchanged."}
+  if {$renamed} {
+    write_db $results/5_route.odb
+    write_report [list "No miss: 5_route.odb is the detailed router's database with $renamed instances\
+      and nets renamed without brackets."]
+  } else {
+    write_report {"No miss: 5_route.odb is the detailed router's database unchanged."}
+  }
   exit
 }
 

@@ -63,8 +63,11 @@ if {$start eq "route"} {
       if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { set direct 1 }
     }
     if {$direct} {
+      # Brackets in a new name stay unescaped in the database, and the SPEF that an extraction
+      # writes from it cannot be read back on those nets (run r11), so the names have none.
+      set base port_buffer_[string map {[ _ ] {}} [$bterm getName]]
       insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [$net getName]] \
-        -buffer_name port_buffer_[$bterm getName] -net_name port_buffer_[$bterm getName]_net
+        -buffer_name $base -net_name ${base}_net
       utl::info FLW 987 "Port [$bterm getName] buffered."
     }
   }

@@ -68,6 +68,11 @@ names = ["mem_req_addr[0]", "mem_req_addr[1]", "mem_req_addr[2]", "mem_req_addr[
 reason = "record addresses are 32-byte aligned, so bits 4 to 0 of mem_req_addr are always zero"
 
 [[allow]]
+what = "constant_output"
+names = ["mem_req_tag[5]"]
+reason = "the tag is the tracker entry number, six bits wide for the largest accepted size of 56 entries; at 32 entries (TRACKER_ENTRIES in hou_pkg) bit 5 is always zero"
+
+[[allow]]
 what = "unread_input"
 names = [
   "mem_rsp_data[64]", "mem_rsp_data[65]", "mem_rsp_data[66]", "mem_rsp_data[67]", "mem_rsp_data[68]", "mem_rsp_data[69]", "mem_rsp_data[70]", "mem_rsp_data[71]",

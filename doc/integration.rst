@@ -9,18 +9,20 @@ is for the team that places and routes the shader core around it: what the
 block needs at its pins, what it leaves free, and which views describe it.
 
 The views are built from the final database of one routed run. The figures
-below come from run r7, which has the 40-entry tracker, is routed to GDS and is
-not signed off (its detailed route was stopped, and setup, hold and the clock
-tree miss their targets). The release run, with 32 tracker entries, replaces
-every figure marked r7. Its pins, layers and reserved tracks are set by the
-flow's scripts and stay as described.
+below come from run r11, which has the 32-entry tracker and is routed to GDS
+with no routing violation, on the detailed router's database without the
+post-route ECO (``build/r11d``); it is not signed off, since setup, hold and
+slew still miss after extraction. Figures marked r7 come from the 40-entry run
+before it. The release run replaces every figure marked r11 or r7. Pins,
+layers and reserved tracks are set by the flow's scripts and stay as
+described.
 
 Outline and placement
 ---------------------
 
 The outline is 260 x 195 um from run r11 on (264 x 198 um in r7), with the
-standard-cell core 2.16 um inside it on every side. The release run's abstract
-gives the final size.
+standard-cell core 2.16 um inside it on every side. r11's abstract has that
+size.
 
 The block must be placed in R0. Mirrored east to west, its reserved tracks
 would fall halfway between the shader core's M7 tracks, and mirrored north to
@@ -39,7 +41,7 @@ order, lowest bit at the lower coordinate. The published pin order gives every
 pin, and the table below sums it up. Positions are along the edge, from the
 southwest corner.
 
-.. list-table:: Pins by interface (r7 pin order, positions set by the pin script)
+.. list-table:: Pins by interface (r11's published pin order, the same as r7's)
    :header-rows: 1
 
    * - interface
@@ -131,11 +133,13 @@ The shader core balances its tree against the block's insertion delay, which
 the Liberty models give as clock tree path arcs on each clock pin: the latest
 and the earliest arrival at a register or macro clock pin inside the block.
 The arcs carry no OCV derate. The plan's target is at most 350 ps of insertion
-and 80 ps of skew over every ``core_clk`` sink at every corner. r7 misses both,
-since its latest arrival is over 350 ps at SS and TT and its spread is over
-80 ps at every corner.
+and 80 ps of skew over every ``core_clk`` sink at every corner. r11 meets
+both after routing (``make clock-report``: 349.7 ps and 61.2 ps at SS, 294.5
+and 58.6 at TT, 265.8 and 58.7 at FF); r7 missed both. The models give each
+arc's rise and fall tables apart; the clock report's insertion is the later of
+the two.
 
-.. list-table:: Insertion delay of the functional models, rising edge (ps, r7, replaced by the release run's)
+.. list-table:: Insertion delay of r11's functional models, rise and fall tables (ps, replaced by the release run's)
    :header-rows: 1
 
    * - corner
@@ -144,23 +148,24 @@ since its latest arrival is over 350 ps at SS and TT and its spread is over
      - ``reg_clk`` earliest
      - ``reg_clk`` latest
    * - SS
-     - 294.8
-     - 460.3
-     - 51.4
-     - 61.2
+     - 251.0, 269.5
+     - 319.3, 349.7
+     - 44.6, 47.6
+     - 53.9, 57.5
    * - TT
-     - 230.8
-     - 371.3
-     - 39.7
-     - 48.0
+     - 205.2, 220.0
+     - 271.1, 296.9
+     - 35.9, 37.4
+     - 44.6, 47.0
    * - FF
-     - 194.4
-     - 326.3
-     - 33.0
-     - 41.0
+     - 182.0, 194.3
+     - 246.5, 269.3
+     - 31.6, 32.3
+     - 40.4, 42.2
 
-The shift models give the same figures except a latest ``core_clk`` arrival of
-456.5 ps at SS.
+The shift models give the same figures except an earliest ``core_clk``
+arrival of 253.3 and 270.4 ps at SS. r7's latest ``core_clk`` arrival was
+460.3 ps at SS.
 
 Scan
 ----
@@ -171,7 +176,7 @@ clocks. Shift runs with ``scan_en`` at 1. ASAP7's scan flip-flops have only an
 inverted output, so a chain with an odd number of inversions hands out its
 data inverted.
 
-.. list-table:: Scan chains (r7 scan shift run on the final netlist, replaced by the release run's)
+.. list-table:: Scan chains (r11 scan shift run on the final netlist, replaced by the release run's)
    :header-rows: 1
 
    * - chain
@@ -180,12 +185,12 @@ data inverted.
      - data at ``scan_out``
    * - 0 to 5
      - ``core_clk``
-     - 2,011 each
+     - 1,863 each
      - inverted
    * - 6
      - ``core_clk``
-     - 2,005
-     - inverted
+     - 1,860
+     - as shifted in
    * - 7
      - ``reg_clk``
      - 88
@@ -281,8 +286,9 @@ synchronizers and are bounded to 1111 ps from the pin.
 Supply and IR drop
 ------------------
 
-``VDD`` and ``VSS`` are the block's M8 straps, 18 of each, 1.2 um wide and
-running east-west across the core from x = 2.16 um to 261.792 um. A ``VSS`` and
+``VDD`` and ``VSS`` are the block's M8 straps, 17 of ``VDD`` and 18 of ``VSS``
+in r11, 1.2 um wide and running east-west across the core from x = 2.16 um to
+257.796 um. A ``VSS`` and
 ``VDD`` pair repeats every 10.8 um, with ``VSS`` centred at y = 7.12 um and
 ``VDD`` at 9.52 um in the first pair. The shader core's grid lands on these
 straps from M9, which the block does not use. M8 between the straps is free.
@@ -292,29 +298,29 @@ measured with the sources on these M8 pins. The drops of the two levels add,
 so the shader core's own grid down to the straps comes on top of the block's
 figure.
 
-.. list-table:: Static drop with the sources on the M8 pins (r7 sign-off, replaced by the release run's)
+.. list-table:: Static drop with the sources on the M8 pins (r11 sign-off, replaced by the release run's)
    :header-rows: 1
 
    * - rail
      - drop
      - of 0.7 V
    * - ``VDD``
-     - 11.5 mV
-     - 1.65%
+     - 13.4 mV
+     - 1.91%
    * - ``VSS``
-     - 12.2 mV
-     - 1.74%
+     - 13.6 mV
+     - 1.95%
 
 The drop was found at TT with the testbench workload's activity, and with
 2.5 mW for each 256x256 macro and 0.8 mW for each smaller one. If the shader
-core holds the sum of both levels to 2.5%, its grid may drop 0.85% on ``VDD``
-and 0.76% on ``VSS`` down to these pins with r7's figures.
+core holds the sum of both levels to 2.5%, its grid may drop 0.59% on ``VDD``
+and 0.55% on ``VSS`` down to these pins with r11's figures (86.8 mW in all).
 
 Reserved tracks and what the abstract closes
 ---------------------------------------------
 
 Every fourth M7 track is reserved for the shader core. These are the vertical
-tracks at x = 0.016 um and every 0.256 um after it, 1,032 in all, over the
+tracks at x = 0.016 um and every 0.256 um after it, 1,016 in all in r11, over the
 whole height of the block. The block keeps them free with routing obstructions, and the
 abstract leaves a strip of 0.096 um open at each, which holds one wire of the
 minimum width (0.032 um) at the minimum spacing from the obstructions beside
@@ -416,9 +422,9 @@ These figures rest on models or plans rather than on the block as built:
 - The SRAM macros are the platform's abstract models, with no layout.
 - The plan's first figure of about 50,000 placed instances was an estimate
   that the block misses. r7 has 98,008 standard cells with 40 tracker entries,
-  and r11 has 90,026 at 32 entries after its global route stage. The release
-  run's count replaces both.
-- Every figure marked r7 on this page.
+  and r11 has 90,026 at 32 entries, routed. The release run's count replaces
+  both.
+- Every figure marked r11 or r7 on this page.
 
 Building the views
 ------------------
@@ -439,14 +445,14 @@ timing sessions are independent, so ``-j4`` runs four of them at once. The
 constraints for integration take the longest, about ten minutes and 5 GB each,
 because they load all three corners to find the reference pins.
 
-.. list-table:: Times on r7's database with four jobs
+.. list-table:: Times with four jobs (r11's database; r7's in brackets)
    :header-rows: 1
 
    * - target
      - time
    * - ``make -j4 handoff``
-     - 15 min
+     - 8 min (15 min)
    * - ``make handoff-check``
-     - 2.5 min
+     - 1.2 min (2.5 min)
    * - ``make handoff-check-bad``
      - 4 s

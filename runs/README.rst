@@ -138,6 +138,19 @@ the tool.
      - 0 after the final route
      - not routed
      - 90,026 standard cells
+   * - r11 routed
+     - r11's global route stage database, the flow's detailed route
+       (commit 192df82), final stage on it alone (``build/r11d``); ECO
+       stage started and stopped (DRT-1231)
+     - detailed route to zero violations, GDS, whole sign-off run
+       (commit e2f74f1); clock report after routing: insertion 349.7 ps and
+       skew 61.2 ps at SS
+     - -47.8 (sign-off, extracted)
+     - -0.79
+     - -16.2 at FF, 342 endpoints
+     - 0
+     - 33,851 after the first pass, 0 after the sixth; LVS clean
+     - 90,026 standard cells
    * - r11 first outline
      - the same RTL at 256 x 192 um, chains in the old order
      - floorplan and placement only: 54.2% at floorplan, outside 52% +- 2
@@ -165,4 +178,4 @@ the tool.
 Records: ``r1_trial_placement.rst``, ``r2_outline.rst``, ``r3_ci.rst``,
 ``r4_clock_tree.rst``, ``r5_route.rst``, ``r6_macro_clocks.rst``,
 ``r7_route.rst``, ``r8_clock_gates.rst`` (r8 and r9), ``r10_htree.rst``,
-``r11_tracker32.rst``, ``r12_routability.rst``.
+``r11_tracker32.rst``, ``r11_route.rst``, ``r12_routability.rst``.

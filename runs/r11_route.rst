@@ -108,3 +108,74 @@ to 3 GB. The checks that had ended by then found:
   in 344 endpoints, worst from ``scan_in[1]`` to a scan-in pin. The ECO
   stage's own extraction read the same setup figure (-47.8 ps) and -27.3 ps
   of hold.
+
+ECO stage
+---------
+
+The ECO stage (``flow/eco.tcl``, commit e64718b) ran on the detailed route
+with 8 threads. Its own extraction, read for the slow and the fast corner,
+gave the sign-off run's setup figure to the tenth of a picosecond:
+
+.. code-block:: text
+
+   [INFO FLW-0905] detailed route, slow: setup WNS -47.8 ps, TNS -0.79 ns; hold worst -25.8 ps, TNS -0.04 ns.
+   [INFO FLW-0905] detailed route, fast: setup WNS 164.4 ps, TNS 0.00 ns; hold worst -27.3 ps, TNS -0.79 ns.
+   [INFO FLW-0906] detailed route: 67 setup and 243 hold endpoints miss.
+   [INFO FLW-0916] detailed route: 80 slew and 0 capacitance violations.
+
+Slew repair added 40 buffers, setup repair (sizing, threshold voltage and pin
+swaps only) took the worst path from -47.8 ps to 0.0 ps, and hold took 754
+buffers in three bulk rounds (8 of them HB4xp67) and 41 from
+``repair_timing``: 835 cells added, 14 resized, 824 nets stripped of their
+wires. On the parasitics of the detailed route, with the new nets not yet
+routed, nothing missed:
+
+.. code-block:: text
+
+   [INFO FLW-0905] ECO repair, not yet routed, slow: setup WNS 0.0 ps, TNS 0.00 ns; hold worst 23.6 ps, TNS 0.00 ns.
+   [INFO FLW-0905] ECO repair, not yet routed, fast: setup WNS 164.4 ps, TNS 0.00 ns; hold worst 6.0 ps, TNS 0.00 ns.
+   [INFO FLW-0916] ECO repair, not yet routed: 22 slew and 0 capacitance violations.
+
+The incremental global route took 2 s. The detailed route of the changes did
+not finish:
+
+- Its first pass went over the whole die, as the full route's does: 29.5
+  minutes, 3,245 markers. The second took 25.9 minutes and left 272, mostly
+  shorts on M2 (101).
+- The session held the timer with both corners' parasitics and the router
+  together, and peaked at 38.4 GB against the full route's 36.3 GB. Beside
+  it, a sign-off run had to be stopped at 3 GB free.
+- In the third pass the router stopped on a pin without an access point,
+  ``trav_in/spare_data[74]$_DFFE_PP_/SI``, a net that the ECO had not
+  touched:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin trav_in/spare_data\[74\]$_DFFE_PP_/SI does not have access point
+   [WARNING FLW-0914] DRT-1231 on attempt 1: 1 more nets lose their wires.
+
+The stage's answer, to strip that net too and route again, starts the
+detailed route over with pin access and a first pass over the whole die,
+about another hour. The session's remaining time went to the whole sign-off
+run on the detailed route alone instead, and the ECO was stopped, so
+``5_route.odb`` of ``build/r11`` is still the detailed router's. Open for the
+next ECO run: the detailed route in a session of its own, without the timer,
+and a way past DRT-1231 that does not route the whole die again.
+
+Hand-off views
+--------------
+
+``make -j4 handoff`` on the detailed route (``build/r11d``) with sign-off's
+SPEF took 8 minutes and ``make handoff-check`` 1.2 minutes:
+
+.. code-block:: text
+
+   PASS lef: 1647 pins as in the RTL and where the pin order puts them, VDD, VSS on M8, size 260 x 195 um
+   PASS netlist: 1647 ports as in the RTL, 90037 instances, 247 drivers without loads
+   PASS gds: top cell llama_hou, 1649 pin labels on their published pins, no metal on M1, M2, M3, M4, M5, M6, M7, V7, M8, V8, M9 outside the abstract's obstructions and pins
+   HANDOFF CHECK PASS: 17 passed, 0 failed
+
+The abstract keeps 1,016 reserved M7 strips of 0.096 um open, none narrowed by
+a supply strap. The functional models give a latest ``core_clk`` arrival of
+319.3 and 349.7 ps at SS (rise and fall tables) and an earliest of 251.0 and
+269.5 ps.

@@ -100,8 +100,11 @@ and the flow runs.
        at every corner before routing. Run r11, tap regions of equal register
        count and each macro buffer fed from the level nearest the register
        mean, placement estimates: macros within 30.7 ps of each other at SS,
-       skew 37.4 ps and insertion 331.2 ps. Still open until a routed run meets
-       them.
+       skew 37.4 ps and insertion 331.2 ps. Run r11 routed and extracted
+       (``make clock-report``): no macro clock pin behind a gate, insertion
+       349.7 ps and skew 61.2 ps at SS, 294.5 and 58.6 at TT, 265.8 and 58.7
+       at FF, macros within 33.9 ps of each other at SS; sign-off's clock pin
+       slew at TT 53.8 ps at most. Closed by run r11.
    * - DR-8
      - With the supply pins on M6 and M7 the shader core could only reach the
        grid through its own reserved tracks, and the drop was analysed with a

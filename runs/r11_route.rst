@@ -179,3 +179,51 @@ The abstract keeps 1,016 reserved M7 strips of 0.096 um open, none narrowed by
 a supply strap. The functional models give a latest ``core_clk`` arrival of
 319.3 and 349.7 ps at SS (rise and fall tables) and an earliest of 251.0 and
 269.5 ps.
+
+Whole sign-off run
+------------------
+
+The whole run (``signoff run signoff/llama_hou.toml --record -j 6``, commit
+e2f74f1) on the detailed route with its port buffers renamed (``build/r11d``)
+took 56.5 minutes, against r7's 2 h 9 min; its constraint audit, the last
+check to end, took 56 minutes against 2 h 8 min:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 586 s
+   PASS  parasitics   3 of 3 items passed, 650 s
+   OPEN  electrical   7 of 13 items passed, 650 s
+   OPEN  slack        31 of 36 items passed, 653 s
+   PASS  ir           2 of 2 items passed, 1326 s
+   FAIL  routing      5 of 6 items passed, 1900 s
+           fail pending/*: nothing fails under the pending row llama_hou:routing:*: remove the row
+   OPEN  drc          3 of 5 items passed, 3079 s
+           fail rule/M6.W.3: 12 of 'M6 vertical width may not be an even integer multiple of its minimum width' at (162.67, 95.70) ...
+           fail rule/M7.W.3: 1 of 'M7 horizontal width may not be an even integer multiple of its minimum width' at (102.54, 97.14)
+   PASS  exceptions   3 of 3 items passed, 3389 s
+   FAIL  clocks       16 of 17 items passed, 3390 s
+           fail pending/slew/*: nothing fails under the pending row llama_hou:clocks:slew/*: remove the row
+   SIGNOFF FAIL llama_hou (not signed off): 23 passed; failed: routing, clocks; open: drc, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The two failed checks failed only on their pending rows from r7, which are now
+removed: routing passed every rule, and the clock pin slew is 53.8 ps at TT at
+most, with none of 13,126 pins over. The slack and electrical items are those
+given above (setup -47.8 ps, hold -16.2 ps at FF once the port buffer nets had
+their parasitics, 80 slew misses at SS). Static drop is 1.91% on VDD and 1.95%
+on VSS at 86.8 mW. The figures are in ``runs/signoff.csv``.
+
+The DRC markers are 0.064 um wide pieces of M6 and M7, the trunk's routing
+rule of twice the minimum width, which M6.W.3 and M7.W.3 forbid. The tech
+LEF's width table on both layers allows 0.032 um or 0.16 um, and a 0.16 um M7
+wire with its spacing does not fit between two reserved tracks 0.256 um apart,
+so the next rule is the minimum width with wider spacing, which adds
+resistance to a trunk with 0.3 ps of insertion to spare at SS. It has not been
+run.
+
+What was not run
+----------------
+
+The ECO's detailed route to its end, the final stage and sign-off on the ECO's
+database, the trunk rule of minimum width, and ``make signoff`` from a clean
+checkout. The deck ran on 104 of the die's 520 windows, as it draws them; the
+other windows were not checked.

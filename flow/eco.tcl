@@ -248,7 +248,12 @@ proc route_in_detail {} {
     close $file
     set nets {}
     foreach {- name} $pins {
-      set iterm [$block findITerm [string map {\\ {}} $name]]
+      # The router prints the database's own name, escapes included; a name without them is
+      # tried second.
+      set iterm [$block findITerm $name]
+      if {$iterm eq "NULL"} {
+        set iterm [$block findITerm [string map {\\ {}} $name]]
+      }
       if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
         error "DRT-1231 on $name, which is no connected cell pin"
       }

@@ -106,14 +106,21 @@ route: cts $(RESULTS)/5_1_grt.odb
 $(RESULTS)/5_3_fillcell.odb:
 
 # Its three sessions (repair, detailed route, report) each load only what they need; flow/eco.tcl
-# says why.
+# says why. The route session ends with status 3 when the router stops on a pin without access
+# (DRT-1231), having taken those nets' wires off too, and then runs again in a new session, three
+# times at most.
 ECO = RESULTS=$(RESULTS) REPORTS=$(REPORTS) FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(CURDIR)/flow PROJECT_DIR=$(CURDIR) \
 	openroad -exit -no_init -threads $(NUM_CORES) flow/eco.tcl
 
 $(RESULTS)/5_route_pre_eco.odb: $(RESULTS)/5_3_fillcell.odb
 	mkdir -p $(LOGS) $(REPORTS)
 	ECO_PHASE=repair $(ECO) > $(LOGS)/5_4_eco.log
-	ECO_PHASE=route $(ECO) > $(LOGS)/5_4_eco_route.log
+	for attempt in 1 2 3; do \
+		status=0; ECO_PHASE=route $(ECO) > $(LOGS)/5_4_eco_route.log || status=$$?; \
+		cp $(LOGS)/5_4_eco_route.log $(LOGS)/5_4_eco_route_$$attempt.log; \
+		[ $$status -eq 3 ] || break; \
+	done; \
+	[ $$status -eq 0 ] || { echo "ECO route session ended with status $$status"; exit 1; }
 	ECO_PHASE=report $(ECO) > $(LOGS)/5_4_eco_report.log
 	test -f $@
 	$(STAMPS) record eco

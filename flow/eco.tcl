@@ -226,50 +226,69 @@ set ::env(MAX_ROUTING_LAYER) M7
 
 # Detailed route session
 # On a routed block the route can stop with DRT-1231 on the pin of a net that the ECO never
-# touched. Such nets lose their wires too, and the route runs again.
+# touched. Such nets lose their wires too, the database without them is written again as
+# 5_eco_unrouted.odb, and the session ends with exit code 3, so that the route runs again in a
+# new session: on release run r14 a second detailed_route in the same session, after the first had
+# stopped on DRT-1231, left 179 violations (81 of them shorts between new and old wires) that none
+# of its 64 passes worked on, and ended as if it had routed.
+proc drc_count {} {
+  set file [open $::env(REPORTS)/5_eco_route_drc.rpt]
+  set count [regexp -all -line {^violation type:} [read $file]]
+  close $file
+  return $count
+}
 proc route_in_detail {} {
   set block [ord::get_db_block]
   set log [file join $::env(REPORTS) 5_eco_route.log]
-  for {set attempt 1} {$attempt <= 3} {incr attempt} {
-    utl::teeFileBegin $log
-    set failed [catch {
-      detailed_route -output_drc $::env(REPORTS)/5_eco_route_drc.rpt -output_maze $::env(RESULTS)/maze.log \
-        -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
-    } message]
-    utl::teeFileEnd
-    if {!$failed} {
-      return
+  file delete $::env(REPORTS)/5_eco_route_drc.rpt
+  utl::teeFileBegin $log
+  set failed [catch {
+    detailed_route -output_drc $::env(REPORTS)/5_eco_route_drc.rpt -output_maze $::env(RESULTS)/maze.log \
+      -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
+  } message]
+  utl::teeFileEnd
+  if {!$failed} {
+    # A route that ends with violations is no route: the stage stops here.
+    if {![file exists $::env(REPORTS)/5_eco_route_drc.rpt]} {
+      error "detailed route wrote no violation report"
     }
-    if {$message ne "DRT-1231"} {
-      error $message
+    set count [drc_count]
+    if {$count} {
+      error "detailed route ended with $count violations (5_eco_route_drc.rpt)"
     }
-    set file [open $log]
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $file]]
-    close $file
-    set nets {}
-    foreach {- name} $pins {
-      # The router prints the database's own name, escapes included; a name without them is
-      # tried second.
-      set iterm [$block findITerm $name]
-      if {$iterm eq "NULL"} {
-        set iterm [$block findITerm [string map {\\ {}} $name]]
-      }
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        error "DRT-1231 on $name, which is no connected cell pin"
-      }
-      dict set nets [[$iterm getNet] getName] [$iterm getNet]
-    }
-    if {![dict size $nets]} {
-      error "DRT-1231, but no pin was read from $log"
-    }
-    dict for {name net} $nets {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    utl::warn FLW 914 "DRT-1231 on attempt $attempt: [dict size $nets] more nets lose their wires."
+    return
   }
-  error "detailed route stopped with DRT-1231 three times"
+  if {$message ne "DRT-1231"} {
+    error $message
+  }
+  set file [open $log]
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $file]]
+  close $file
+  set nets {}
+  foreach {- name} $pins {
+    # The router prints the database's own name, escapes included; a name without them is
+    # tried second.
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL"} {
+      set iterm [$block findITerm [string map {\\ {}} $name]]
+    }
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "DRT-1231 on $name, which is no connected cell pin"
+    }
+    dict set nets [[$iterm getNet] getName] [$iterm getNet]
+  }
+  if {![dict size $nets]} {
+    error "DRT-1231, but no pin was read from $log"
+  }
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  write_db $::env(RESULTS)/5_eco_unrouted.odb
+  utl::warn FLW 914 "DRT-1231: [dict size $nets] more nets ([join [dict keys $nets] {, }]) lose their\
+    wires; 5_eco_unrouted.odb is written again for a new session."
+  exit 3
 }
 
 if {$phase eq "route"} {

@@ -104,7 +104,10 @@ and the flow runs.
        (``make clock-report``): no macro clock pin behind a gate, insertion
        349.7 ps and skew 61.2 ps at SS, 294.5 and 58.6 at TT, 265.8 and 58.7
        at FF, macros within 33.9 ps of each other at SS; sign-off's clock pin
-       slew at TT 53.8 ps at most. Closed by run r11.
+       slew at TT 53.8 ps at most. Closed by run r11. Release run r14, with
+       the trunk rule at widths the deck allows, routed and extracted: 330.1 ps
+       and 49.9 ps at SS, 275.5 and 47.4 at TT, 247.2 and 47.7 at FF, clock
+       pin slew at TT 46.8 ps at most.
    * - DR-8
      - With the supply pins on M6 and M7 the shader core could only reach the
        grid through its own reserved tracks, and the drop was analysed with a
@@ -115,7 +118,8 @@ and the flow runs.
      - The block's abstract with every supply pin reachable from above; the
        static drop with sources on M8. Run r7, the sign-off run's drop at
        the workload's power, fed at the block's M8 pins: 1.65% (11.5 mV) on
-       VDD and 1.74% (12.2 mV) on VSS.
+       VDD and 1.74% (12.2 mV) on VSS. Release run r14, 32 tracker entries:
+       1.91% (13.4 mV) on VDD and 1.95% (13.6 mV) on VSS at 86.8 mW.
    * - R-1
      - The handle of a traversal object never left the block, so no shader
        could query, invoke or release it, and after 512 objects traversal
@@ -186,7 +190,8 @@ and the flow runs.
      - M7 straps a pair every 6.4 um, M8 straps 1.2 um wide, and M5 straps
        at 1.08 um over the register files; the same estimate then read 9.1
        and 15.2 mV.
-     - Static drop at sign-off. Run r7: 11.5 mV on VDD and 12.2 mV on VSS.
+     - Static drop at sign-off. Run r7: 11.5 mV on VDD and 12.2 mV on VSS;
+       release run r14: 13.4 mV and 13.6 mV.
    * - R-8
      - The two bank pairs side by side made a 66 um block of macros, and a
        repair buffer placed inside it could not be legalized.

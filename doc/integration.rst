@@ -9,19 +9,20 @@ is for the team that places and routes the shader core around it: what the
 block needs at its pins, what it leaves free, and which views describe it.
 
 The views are built from the final database of one routed run. The figures
-below come from run r11, which has the 32-entry tracker and is routed to GDS
-with no routing violation, on the detailed router's database without the
-post-route ECO (``build/r11d``); it is not signed off, since setup, hold and
-slew still miss after extraction. Figures marked r7 come from the 40-entry run
-before it. The release run replaces every figure marked r11 or r7. Pins,
-layers and reserved tracks are set by the flow's scripts and stay as
-described.
+below come from release run r14, which has the 32-entry tracker and was built
+from a clean checkout through the post-route ECO to GDS, the whole sign-off
+run and the views. It is not signed off: setup misses by 4.5 ps at SS in three
+endpoints, 47 pins miss the slew limit at SS, the sign-off routing check finds
+18 M6 spacing markers beside the clock trunk, and 200.4 um of clock trunk wire
+lies off M6 and M7 (the project's README lists them). Figures marked r11 or r7
+come from the runs before it. Pins, layers and reserved tracks are set by the
+flow's scripts and stay as described.
 
 Outline and placement
 ---------------------
 
 The outline is 260 x 195 um from run r11 on (264 x 198 um in r7), with the
-standard-cell core 2.16 um inside it on every side. r11's abstract has that
+standard-cell core 2.16 um inside it on every side. r14's abstract has that
 size.
 
 The block must be placed in R0. Mirrored east to west, its reserved tracks
@@ -41,7 +42,7 @@ order, lowest bit at the lower coordinate. The published pin order gives every
 pin, and the table below sums it up. Positions are along the edge, from the
 southwest corner.
 
-.. list-table:: Pins by interface (r11's published pin order, the same as r7's)
+.. list-table:: Pins by interface (r14's published pin order, the same as r11's and r7's)
    :header-rows: 1
 
    * - interface
@@ -133,13 +134,14 @@ The shader core balances its tree against the block's insertion delay, which
 the Liberty models give as clock tree path arcs on each clock pin: the latest
 and the earliest arrival at a register or macro clock pin inside the block.
 The arcs carry no OCV derate. The plan's target is at most 350 ps of insertion
-and 80 ps of skew over every ``core_clk`` sink at every corner. r11 meets
-both after routing (``make clock-report``: 349.7 ps and 61.2 ps at SS, 294.5
-and 58.6 at TT, 265.8 and 58.7 at FF); r7 missed both. The models give each
+and 80 ps of skew over every ``core_clk`` sink at every corner. r14 meets
+both after routing (``make clock-report``: 330.1 ps and 49.9 ps at SS, 275.5
+and 47.4 at TT, 247.2 and 47.7 at FF), as r11 did (349.7 ps and 61.2 ps at
+SS); r7 missed both. The models give each
 arc's rise and fall tables apart; the clock report's insertion is the later of
 the two.
 
-.. list-table:: Insertion delay of r11's functional models, rise and fall tables (ps, replaced by the release run's)
+.. list-table:: Insertion delay of r14's functional models, rise and fall tables (ps)
    :header-rows: 1
 
    * - corner
@@ -148,24 +150,25 @@ the two.
      - ``reg_clk`` earliest
      - ``reg_clk`` latest
    * - SS
-     - 251.0, 269.5
-     - 319.3, 349.7
-     - 44.6, 47.6
-     - 53.9, 57.5
+     - 242.6, 260.4
+     - 300.6, 327.9
+     - 45.2, 48.4
+     - 54.9, 58.6
    * - TT
-     - 205.2, 220.0
-     - 271.1, 296.9
-     - 35.9, 37.4
-     - 44.6, 47.0
+     - 197.9, 211.2
+     - 253.0, 275.3
+     - 36.6, 38.2
+     - 45.7, 48.2
    * - FF
-     - 182.0, 194.3
-     - 246.5, 269.3
-     - 31.6, 32.3
-     - 40.4, 42.2
+     - 174.6, 185.5
+     - 228.7, 248.0
+     - 32.5, 33.3
+     - 41.6, 43.6
 
-The shift models give the same figures except an earliest ``core_clk``
-arrival of 253.3 and 270.4 ps at SS. r7's latest ``core_clk`` arrival was
-460.3 ps at SS.
+The shift models give the same figures except the earliest ``core_clk``
+arrival: 242.6 and 261.4 ps at SS, 201.0 and 211.7 at TT, 178.3 and 186.1 at
+FF. r11's latest ``core_clk`` arrival in its models was 349.7 ps at SS, and
+r7's was 460.3 ps.
 
 Scan
 ----
@@ -176,7 +179,7 @@ clocks. Shift runs with ``scan_en`` at 1. ASAP7's scan flip-flops have only an
 inverted output, so a chain with an odd number of inversions hands out its
 data inverted.
 
-.. list-table:: Scan chains (r11 scan shift run on the final netlist, replaced by the release run's)
+.. list-table:: Scan chains (r14's scan shift run on the final netlist, 3,806 shift cycles)
    :header-rows: 1
 
    * - chain
@@ -287,7 +290,7 @@ Supply and IR drop
 ------------------
 
 ``VDD`` and ``VSS`` are the block's M8 straps, 17 of ``VDD`` and 18 of ``VSS``
-in r11, 1.2 um wide and running east-west across the core from x = 2.16 um to
+in r14, 1.2 um wide and running east-west across the core from x = 2.16 um to
 257.796 um. A ``VSS`` and
 ``VDD`` pair repeats every 10.8 um, with ``VSS`` centred at y = 7.12 um and
 ``VDD`` at 9.52 um in the first pair. The shader core's grid lands on these
@@ -298,7 +301,7 @@ measured with the sources on these M8 pins. The drops of the two levels add,
 so the shader core's own grid down to the straps comes on top of the block's
 figure.
 
-.. list-table:: Static drop with the sources on the M8 pins (r11 sign-off, replaced by the release run's)
+.. list-table:: Static drop with the sources on the M8 pins (r14 sign-off)
    :header-rows: 1
 
    * - rail
@@ -314,13 +317,13 @@ figure.
 The drop was found at TT with the testbench workload's activity, and with
 2.5 mW for each 256x256 macro and 0.8 mW for each smaller one. If the shader
 core holds the sum of both levels to 2.5%, its grid may drop 0.59% on ``VDD``
-and 0.55% on ``VSS`` down to these pins with r11's figures (86.8 mW in all).
+and 0.55% on ``VSS`` down to these pins with r14's figures (86.8 mW in all, the same as r11's).
 
 Reserved tracks and what the abstract closes
 ---------------------------------------------
 
 Every fourth M7 track is reserved for the shader core. These are the vertical
-tracks at x = 0.016 um and every 0.256 um after it, 1,016 in all in r11, over the
+tracks at x = 0.016 um and every 0.256 um after it, 1,016 in all in r14, over the
 whole height of the block. The block keeps them free with routing obstructions, and the
 abstract leaves a strip of 0.096 um open at each, which holds one wire of the
 minimum width (0.032 um) at the minimum spacing from the obstructions beside
@@ -422,9 +425,10 @@ These figures rest on models or plans rather than on the block as built:
 - The SRAM macros are the platform's abstract models, with no layout.
 - The plan's first figure of about 50,000 placed instances was an estimate
   that the block misses. r7 has 98,008 standard cells with 40 tracker entries,
-  and r11 has 90,026 at 32 entries, routed. The release run's count replaces
-  both.
-- Every figure marked r11 or r7 on this page.
+  r11 has 90,026 at 32 entries, and release run r14 has 90,544 placed
+  standard cells, routed.
+- Every figure marked r11 or r7 on this page, which comes from a run before
+  the release run.
 
 Building the views
 ------------------
@@ -442,17 +446,18 @@ and ``HANDOFF_SPEF`` the folder of sign-off's extraction
 its folder first, so the views are built right after the whole sign-off run on
 the same database, or ``HANDOFF_SPEF`` names a copy of its SPEF files. The
 timing sessions are independent, so ``-j4`` runs four of them at once. The
-constraints for integration take the longest, about ten minutes and 5 GB each,
-because they load all three corners to find the reference pins.
+constraints for integration take the longest, about five minutes each on r14
+(ten minutes and 5 GB each on r11), because they load all three corners to
+find the reference pins.
 
-.. list-table:: Times with four jobs (r11's database; r7's in brackets)
+.. list-table:: Times with four jobs (r14's database, beside a whole sign-off run; r11's and r7's in brackets)
    :header-rows: 1
 
    * - target
      - time
    * - ``make -j4 handoff``
-     - 8 min (15 min)
+     - 6.5 min (8 min, 15 min)
    * - ``make handoff-check``
-     - 1.2 min (2.5 min)
+     - 1 min (1.2 min, 2.5 min)
    * - ``make handoff-check-bad``
      - 4 s

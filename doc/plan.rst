@@ -452,7 +452,8 @@ die centre, joined by a 230 um trunk under that rule: 0.16 um wide with 0.072 um
 M6, which runs east-west and has no reserved track, and the minimum 0.032 um
 width with double spacing on M7, where a wider wire would come within 0.072 um
 of a reserved track. The deck forbids widths that are an even multiple of the
-minimum, which the double width of run r11 broke in 13 places. Below the branch
+minimum, which the double width of run r11 broke in 13 places; release run
+r14's sign-off found none with this rule. Below the branch
 buffer the tree builder grows the H-tree to leaf buffers of up to 24 registers
 within 40 um. A clock gate with more than 20 registers is cloned, one clone for
 each group of nearby registers, so that every gate drives its registers

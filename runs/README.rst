@@ -189,9 +189,26 @@ the tool.
      - 0 (44 after the first route, 40 of it on M6)
      - 33,785 after the first pass, 0 after the sixth
      - 25,946 um\ :sup:`2`
+   * - r14
+     - release run: a clean checkout of commit d7bda38 with an empty build
+       folder, continued at commits f7198e1 and 029cde3 after two ECO route
+       faults (``make signoff``, 8 threads)
+     - ECO routed to zero violations in its second session, GDS, whole
+       sign-off run (SIGNOFF FAIL: setup, slew, routing spacing), own checks,
+       views; clock report after routing: insertion 330.1 ps and skew
+       49.9 ps at SS; global route stage: setup +0.01 ps, hold +6.08 ps
+     - -4.5 (sign-off, extracted, 3 endpoints)
+     - -0.006
+     - +3.0 at FF, met at every corner
+     - 0 (44 after the first route)
+     - flow's route 33,785 after the first pass, 0 after the sixth; ECO's
+       route 0 after five passes; sign-off routing check 18 M6 spacing
+       markers; DRC clean outside the stock classes; LVS clean
+     - 90,544 standard cells; 12,735 um\ :sup:`2` of cells and 25,780 with
+       the macros (sign-off)
 
 Records: ``r1_trial_placement.rst``, ``r2_outline.rst``, ``r3_ci.rst``,
 ``r4_clock_tree.rst``, ``r5_route.rst``, ``r6_macro_clocks.rst``,
 ``r7_route.rst``, ``r8_clock_gates.rst`` (r8 and r9), ``r10_htree.rst``,
 ``r11_tracker32.rst``, ``r11_route.rst``, ``r12_routability.rst``,
-``r13_trunk_rule.rst``.
+``r13_trunk_rule.rst``, ``r14_release.rst``.

@@ -11,7 +11,7 @@ RTL freeze: the RTL in `rtl/` is frozen as of commit d360441, which set the trac
 ## Release 1.0
 
 - Run: r14, started from a fresh clone of commit d7bda38 with an empty build folder (`make signoff NUM_CORES=8`, 8 threads), continued at commits f7198e1 and 029cde3 after two faults of the ECO stage's detailed route; the flow stages up to the detailed route ran once, at d7bda38, and the stage stamps kept them. The ECO stage and everything after it ran at commit 029cde3, which is the flow of this release. The run is a clean-checkout build in three invocations, not one uninterrupted `make signoff`; `runs/r14_release.rst` says what happened at each.
-- Time: synthesis to the end of the flow's detailed route 1 h 40 min; the ECO stage with its two route sessions about 1 h 10 min; the final stage 5 min; the whole sign-off run 27 min; the own checks about 6 minutes and the views with their read-back about 10 minutes with four jobs. The three invocations together took 5 h 25 min from the start to the end of the views, with the two failed ECO routes and the stopped sign-off run in them (about 1 h 25 min), so one uninterrupted `make signoff` of commit 029cde3 is about 4 hours on this machine.
+- Time: synthesis to the end of the flow's detailed route 1 h 40 min; the ECO stage with its two route sessions about 1 h 10 min; the final stage 5 min; the whole sign-off run 27 min; the own checks and the read-back of the views about 10 minutes, beside two more sign-off runs; the views 6.5 minutes with four jobs, beside the sign-off run. The three invocations together took 5 h 31 min from the start to the end of the read-back, with the first two ECO stages, the stopped sign-off run and the pauses between the invocations in them (about 2 hours), so one uninterrupted `make signoff` of commit 029cde3 is about 3 h 45 min on this machine.
 - Verdict: the whole sign-off run of `make signoff` gave SIGNOFF FAIL (routing, drc, slack and record failed, electrical open); the drc and hold rows were stale and are gone from `signoff/pending`. `signoff run signoff/llama_hou.toml --release` was not run on r14: a release compares its figures with `runs/signoff.csv`, which must first be recorded in a run of its own, and that run and the release run each take about half an hour to an hour; both are open.
 - Delivered files (built by `make handoff` into `build/flow/results/asap7/llama_hou/base/handoff`, read back by `make handoff-check`: HANDOFF CHECK PASS, 17 passed, every view with its 1,647 ports as in the RTL): `llama_hou.gds`, `llama_hou.layermap`, `llama_hou.v`, `llama_hou.lef`, `llama_hou_pins.csv`, `llama_hou_func.sdc`, `llama_hou_shift.sdc`, `llama_hou_SS.spef`, `llama_hou_TT.spef`, `llama_hou_FF.spef`, `llama_hou_func_SS.lib`, `llama_hou_func_TT.lib`, `llama_hou_func_FF.lib`, `llama_hou_shift_SS.lib`, `llama_hou_shift_TT.lib`, `llama_hou_shift_FF.lib`, `compliance.txt` and `SHA256SUMS`. `doc/integration.rst` describes them for the shader core.
 
@@ -80,7 +80,7 @@ Open:
 - The whole sign-off run's constraint audit traces each of the 1,447 ports alone in each of its six mode and corner sessions; it took most of r7's 2 h 9 min and r11's 56.5 minutes, and r14's whole run took 27 minutes on this machine with 8 jobs. Nothing in the project's files sets this.
 - Review item DR-7 (`doc/design_review.rst`) is closed by r11 and met again on r14 (330.1 ps and 49.9 ps at SS after routing, clock pin slew 46.8 ps at TT). DR-8 and R-7 have r14's static drop, 1.91% on VDD and 1.95% on VSS, the same as r11's.
 - Clock gating is explicit only: `hou_clock_gate` on the tracker's entry keys and lookup queue and on the configuration registers.
-- Runtime: from a clean checkout, r14's stages took 3.1 minutes (synthesis), 1.6 (floorplan), 7.3 (global placement), 3.1 (rest of placement), 7.3 (clock tree), 14.2 (global route stage), 63.3 (detailed route and fill; the router 58.7 minutes at 36.3 GB on 8 threads), 71.1 (ECO stage: repair 4.8, a route session stopped by DRT-1231 31.0, a second route session 32.9, report 2.3), 4.9 (final stage), 27.2 (whole sign-off run) and about 6 for the own checks; the views and their read-back took 7.5 minutes with four jobs beside the sign-off run, and take about 15 in `make signoff`'s own sequence. That is about 3 h 45 min from a clean checkout, within the 7 hours asked for. CI's dry run took 8.7 minutes.
+- Runtime: from a clean checkout, r14's stages took 3.1 minutes (synthesis), 1.6 (floorplan), 7.3 (global placement), 3.1 (rest of placement), 7.3 (clock tree), 14.2 (global route stage), 63.3 (detailed route and fill; the router 58.7 minutes at 36.3 GB on 8 threads), 71.1 (ECO stage: repair 4.8, a route session stopped by DRT-1231 31.0, a second route session 32.9, report 2.3), 4.9 (final stage), 27.2 (whole sign-off run) and about 10 for the own checks and the read-back of the views, beside two more sign-off runs; the views took 6.5 minutes with four jobs beside the sign-off run, and take about 15 in `make signoff`'s own sequence. That is about 3 h 45 min from a clean checkout, within the 7 hours asked for. CI's dry run took 8.7 minutes.
 
 ## Building
 

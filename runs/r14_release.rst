@@ -14,7 +14,7 @@ reached:
    stage again; its second detailed route, in the same session as the first,
    ended with 179 violations and passed them on, and the final stage and the
    whole sign-off run started on that database. The sign-off run was stopped
-   after ten minutes, since a database with shorts cannot be signed off;
+   after about ten minutes, since a database with shorts cannot be signed off;
 3. commit 029cde3 (one detailed route a session, and a route that ends with
    violations stops the stage): the ECO stage again and everything after it.
 
@@ -263,14 +263,30 @@ sign-off run), and the ``make handoff`` of ``make signoff`` found them up to
 date. ``make handoff-check`` read every view back: ``HANDOFF CHECK PASS: 17
 passed, 0 failed``, 1,647 ports as in the RTL in each.
 
+Recording and release runs
+--------------------------
+
+After the whole sign-off run, ``runs/signoff.csv`` was recorded from r14 by
+``signoff run signoff/llama_hou.toml --record`` in a run of its own, since the
+tool refuses ``--release`` and ``--record`` together (``SIGNOFF ERROR: CI and
+releases compare figures with the record; write it in a run of your own``).
+That run still read r11's pending rows and gave SIGNOFF FAIL as the first run
+did. ``signoff run signoff/llama_hou.toml --release`` then ran on the same
+results at commit 465e46b, with the pending rows of r14; the recording run
+ended a few minutes before the release run read the record:
+
+.. code-block:: text
+
+   PASS  record       27 of 27 items passed, 0 s
+   SIGNOFF FAIL llama_hou (not signed off): 25 passed; failed: routing, slack, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Each of its failures is an item that ``signoff/pending`` lists (setup at SS,
+slew at every corner of both modes, the 18 M6 spacing markers); a release run
+allows nothing open.
+
 Not done on r14
 ---------------
 
-- ``signoff run signoff/llama_hou.toml --release``: a release compares its
-  figures with ``runs/signoff.csv``, and the tool refuses ``--release`` and
-  ``--record`` in one run (``SIGNOFF ERROR: CI and releases compare figures
-  with the record; write it in a run of your own``). A recording run of r14
-  was started after the whole sign-off run; see the README for whether it
-  ended in the session.
 - The routing check on the detailed route before the ECO, which would say
   whether the M6 spacing markers come from the ECO's route alone.
+- A single uninterrupted ``make signoff`` of the flow of commit 029cde3.

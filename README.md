@@ -4,7 +4,7 @@ Llama-HOU is the hit-object and deferred-invoke unit of a ray-tracing shader cor
 
 <img src="runs/r14_route.png" width="480" alt="llama_hou after detailed routing and the post-route ECO, release run r14">
 
-**The block is not signed off.** The release run r14 (`runs/r14_release.rst`) built it from a clean checkout with an empty build folder through every stage, the post-route ECO, GDS, the whole sign-off run, the project's own checks and the hand-off views. Its whole sign-off run gave SIGNOFF FAIL: 23 checks passed, among them LVS, DRC on the new trunk rule, hold at every corner, the clock tree, IR drop and the goals; four targets still miss, each listed in `signoff/pending` with its figure and cause: setup at SS (-4.5 ps in 3 endpoints), slew (47 pins at SS), 18 M6 spacing markers beside the clock trunk in the routing check, and 200.4 um of clock trunk wire off M6 and M7 in the compliance report. With `signoff/pending` as it now stands the failures of that run are all listed, except the record check (below).
+**The block is not signed off.** The release run r14 (`runs/r14_release.rst`) built it from a clean checkout with an empty build folder through every stage, the post-route ECO, GDS, the whole sign-off run, the project's own checks and the hand-off views. Its whole sign-off run gave SIGNOFF FAIL: 23 checks passed, among them LVS, DRC on the new trunk rule, hold at every corner, the clock tree, IR drop and the goals; four targets still miss, each listed in `signoff/pending` with its figure and cause: setup at SS (-4.5 ps in 3 endpoints), slew (47 pins at SS), 18 M6 spacing markers beside the clock trunk in the routing check, and 200.4 um of clock trunk wire off M6 and M7 in the compliance report. The release run (`signoff run --release`) on r14 gave SIGNOFF FAIL on exactly those listed items and nothing else.
 
 RTL freeze: the RTL in `rtl/` is frozen as of commit d360441, which set the tracker to 32 entries. A later RTL change needs a reason from a report, a review row or a failing test, named in its commit.
 
@@ -12,7 +12,7 @@ RTL freeze: the RTL in `rtl/` is frozen as of commit d360441, which set the trac
 
 - Run: r14, started from a fresh clone of commit d7bda38 with an empty build folder (`make signoff NUM_CORES=8`, 8 threads), continued at commits f7198e1 and 029cde3 after two faults of the ECO stage's detailed route; the flow stages up to the detailed route ran once, at d7bda38, and the stage stamps kept them. The ECO stage and everything after it ran at commit 029cde3, which is the flow of this release. The run is a clean-checkout build in three invocations, not one uninterrupted `make signoff`; `runs/r14_release.rst` says what happened at each.
 - Time: synthesis to the end of the flow's detailed route 1 h 40 min; the ECO stage with its two route sessions about 1 h 10 min; the final stage 5 min; the whole sign-off run 27 min; the own checks and the read-back of the views about 10 minutes, beside two more sign-off runs; the views 6.5 minutes with four jobs, beside the sign-off run. The three invocations together took 5 h 31 min from the start to the end of the read-back, with the first two ECO stages, the stopped sign-off run and the pauses between the invocations in them (about 2 hours), so one uninterrupted `make signoff` of commit 029cde3 is about 3 h 45 min on this machine.
-- Verdict: the whole sign-off run of `make signoff` gave SIGNOFF FAIL (routing, drc, slack and record failed, electrical open); the drc and hold rows were stale and are gone from `signoff/pending`. `signoff run signoff/llama_hou.toml --release` was not run on r14: a release compares its figures with `runs/signoff.csv`, which must first be recorded in a run of its own, and that run and the release run each take about half an hour to an hour; both are open.
+- Verdict: `signoff run signoff/llama_hou.toml --release` on r14's results (commit 465e46b, with `signoff/pending` as it now stands) gave **SIGNOFF FAIL**: 25 checks passed, the record among them, and routing, slack and electrical failed, each only on an item that `signoff/pending` lists, since a release allows nothing open. The whole sign-off run inside `make signoff` (commit 029cde3, with r11's pending rows) gave SIGNOFF FAIL with drc and slack failing also on the stale DRC and hold rows, since removed. `runs/signoff.csv` was recorded from r14 by `signoff run --record` in a run of its own (the tool refuses `--record` with `--release`), which ended a few minutes before the release run's record check read it.
 - Delivered files (built by `make handoff` into `build/flow/results/asap7/llama_hou/base/handoff`, read back by `make handoff-check`: HANDOFF CHECK PASS, 17 passed, every view with its 1,647 ports as in the RTL): `llama_hou.gds`, `llama_hou.layermap`, `llama_hou.v`, `llama_hou.lef`, `llama_hou_pins.csv`, `llama_hou_func.sdc`, `llama_hou_shift.sdc`, `llama_hou_SS.spef`, `llama_hou_TT.spef`, `llama_hou_FF.spef`, `llama_hou_func_SS.lib`, `llama_hou_func_TT.lib`, `llama_hou_func_FF.lib`, `llama_hou_shift_SS.lib`, `llama_hou_shift_TT.lib`, `llama_hou_shift_FF.lib`, `compliance.txt` and `SHA256SUMS`. `doc/integration.rst` describes them for the shader core.
 
 ## Targets and results
@@ -44,7 +44,7 @@ The bench, coverage and mutant figures come from the functional sign-off run of 
 | scan chains | every chain shifts | 8 of 8 chains flushed on the final netlist in 3,806 shift cycles (7 of 1,860 to 1,863 flops on `core_clk`, one of 88 on `reg_clk`) | r14 | met |
 | static IR drop | 2.5% per rail, sources on M8 | VDD 1.91% (13.4 mV), VSS 1.95% (13.6 mV), fed at the M8 supply pins at 86.8 mW | r14 sign-off | met |
 | compliance report (trunk layers, reserved M7, padding) | no trunk wire off M6/M7 beyond pin access, nothing within the spacing of a reserved track, no padding violation | 200.4 um of trunk wire off M6/M7 in 1,170 shapes beyond the pin-access bound (r11: 183.0 um); 0 shapes on reserved M7 tracks; 0 of 3,664 padded cells without an empty site | r14 | **not met** (trunk layers) |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks passed; routing, drc, slack and record failed and electrical open. drc and slack failed partly on the stale drc and hold rows, now removed; record failed because `runs/signoff.csv` still holds r11's setup figure. The run took 27 minutes with 8 jobs | r14 sign-off | **not met** |
+| sign-off | SIGNOFF PASS | `--release`: SIGNOFF FAIL, 25 checks passed, routing, slack and electrical failed on their listed open items only. The whole sign-off run inside `make signoff` took 27 minutes with 8 jobs | r14 release run | **not met** |
 
 ## What is done and what is open
 
@@ -60,7 +60,7 @@ Done:
 - The project's own checks, each seen to fail on its bad input (the `-bad` targets, together `make checks-bad`): `make check-floorplan` (floorplan and scan targets), `make check-layout` (SLVT share, and placed cells against the corrected plan with 10% for repair), `make clock-report` (insertion and skew over every `core_clk` sink, registers and macro clock pins, at SS, TT and FF, with the clock gate inputs shown apart, and no macro clock behind a gate), `make scan-shift` (every chain flushed in Icarus on the layout netlist), `make compliance` (clock-trunk wire by layer with the pin-access bound that the plan derives, shapes within the spacing of a reserved M7 track, padding) and `make xcheck` (four-state power-up run).
 - Hand-off views for the shader core (`make handoff`, `doc/integration.rst`): the GDS with its layer map, the netlist, a LEF abstract with the reserved M7 tracks open, Liberty models of both modes at SS, TT and FF, SPEF, constraints for integration, the published pin order and the compliance report. `make handoff-check` reads each view back with a tool that uses it and holds its ports to the RTL's. Built and read back on r7's and r11's databases, and on release run r14's final database: 17 files, every view read back with its 1,647 ports as in the RTL (`HANDOFF CHECK PASS: 17 passed, 0 failed`). `make signoff` builds and checks them after the sign-off run.
 - CI (`.ci/run`): lock, design, bench, mutants and coverage sign-off, the assertion bench and its failing case, the flow through global placement (without its timing-driven rounds) with its own stops, early sign-off on the placed database, and the floorplan and scan check with its failing case. Dry runs on fresh clones with an empty home passed all 8 steps: commit 6abf724 in 21.5 minutes, commits de56b7f and e64718b in about 20 minutes, and commit e2f74f1, each confined to 6 or 7 cores beside a place-and-route run; commit defe1a0 in 10 minutes on this machine, beside the ECO stage of run r13, and commit d7bda38 in 8.7 minutes on a new machine of the same kind, beside the first stages of release run r14.
-- Run r7 (`runs/r7_route.rst`, `runs/signoff.csv`): the 40-entry RTL routed to GDS, with the whole sign-off run in both modes at SS, TT and FF made on it to its end.
+- Run r7 (`runs/r7_route.rst`): the 40-entry RTL routed to GDS, with the whole sign-off run in both modes at SS, TT and FF made on it to its end.
 - Runs r8 and r10 (`runs/r8_clock_gates.rst`, `runs/r10_htree.rst`): the clock gates on a tree of their own, and the plan's H-tree.
 - Run r11 (`runs/r11_tracker32.rst`, `runs/r11_route.rst`): the 32-entry RTL through the clock tree, the global route stage (no overflow, 1,040 hold buffers against about 4,600 in r8) and the flow's detailed route to zero violations, then the final stage, GDS, the whole sign-off run and the own checks. The clock tree meets 350 ps and 80 ps after routing at SS, TT and FF, LVS is clean, IR drop is within 2.5% on both rails, and every scan chain shifts.
 - Run r12 (`runs/r12_routability.rst`): routability changes judged at the clock tree and first global route, and turned back.
@@ -73,7 +73,6 @@ Open:
 - Slew: 47 pins over 320 ps at SS on r14 (26 at TT, 23 at FF); the six worst, up to 861.8 ps, sit on nets of BUFx2 long-wire buffers that the ECO's design repair placed on global-route estimates. The repair read 7 before its route.
 - Routing: the sign-off routing check finds 18 M6 spacing markers on r14, each between a clock trunk net under the 0.16 um trunk rule and another wire, 16 of them with nets that the ECO made. The router's own check read zero, and the LEF's M6 spacing for a wide wire equals the rule's; the cause is not found yet (`runs/r14_release.rst`).
 - Trunk layers: 200.4 um of clock trunk wire off M6 and M7 in 1,170 shapes beyond the pin-access bound on r14 (r11: 183.0 um, r7: 137.5 um), short M2 to M5 jogs at the tree buffers' pins. Moving the trunk cells clear of the straps did not reduce it, and the wider M6 rule of r13 did not either. The router chooses that access; route guides or pre-routed access for the trunk nets are not tried yet, and the `core_clk` port still sits under an M6 strap pair (moving the clock pins up by 0.6 um clears it; not made).
-- `signoff run signoff/llama_hou.toml --release` has not been run on r14: the tool refuses `--release` together with `--record`, and a release compares its figures with `runs/signoff.csv`, which holds r11's figures until a recording run of r14 ends (see the end of this list).
 - The release run was not one uninterrupted `make signoff`: the ECO stage's detailed route failed twice on the way (a pin name looked up without its escapes, then a second route in the same session that left 179 violations and passed them on), and the run was continued after each fix with the earlier stages kept by their stamps (`runs/r14_release.rst`).
 - Routability changes (lower placement density, the six- and seven-pin AND-OR cells out of synthesis) were tried in r12 and turned back (`runs/r12_routability.rst`); the routes of r11, r13 and r14 converged without them.
 - The design is about 1.8 times the original estimate of 50,000 instances at the smallest accepted tracker. `make check-layout` holds the placed count to the measured synthesis plus 10%.

@@ -112,16 +112,25 @@ $(RESULTS)/5_3_fillcell.odb:
 ECO = RESULTS=$(RESULTS) REPORTS=$(REPORTS) FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(CURDIR)/flow PROJECT_DIR=$(CURDIR) \
 	openroad -exit -no_init -threads $(NUM_CORES) flow/eco.tcl
 
+# When the report session finds that the ECO's own route left a miss, it writes 5_eco_again, and a
+# second round runs on the ECO's database, with a copy of the first round's reports kept in eco_round_1.
 $(RESULTS)/5_route_pre_eco.odb: $(RESULTS)/5_3_fillcell.odb
 	mkdir -p $(LOGS) $(REPORTS)
-	ECO_PHASE=repair $(ECO) > $(LOGS)/5_4_eco.log
-	for attempt in 1 2 3; do \
-		status=0; ECO_PHASE=route $(ECO) > $(LOGS)/5_4_eco_route.log || status=$$?; \
-		cp $(LOGS)/5_4_eco_route.log $(LOGS)/5_4_eco_route_$$attempt.log; \
-		[ $$status -eq 3 ] || break; \
-	done; \
-	[ $$status -eq 0 ] || { echo "ECO route session ended with status $$status"; exit 1; }
-	ECO_PHASE=report $(ECO) > $(LOGS)/5_4_eco_report.log
+	rm -rf $(REPORTS)/5_eco_again $(REPORTS)/eco_round_1
+	for round in 1 2; do \
+		log=$(LOGS)/5_4_eco$$([ $$round -eq 1 ] || echo _round$$round); \
+		ECO_ROUND=$$round ECO_PHASE=repair $(ECO) > $$log.log || exit 1; \
+		for attempt in 1 2 3; do \
+			status=0; ECO_ROUND=$$round ECO_PHASE=route $(ECO) > $${log}_route.log || status=$$?; \
+			cp $${log}_route.log $${log}_route_$$attempt.log; \
+			[ $$status -eq 3 ] || break; \
+		done; \
+		[ $$status -eq 0 ] || { echo "ECO route session ended with status $$status"; exit 1; }; \
+		ECO_ROUND=$$round ECO_PHASE=report $(ECO) > $${log}_report.log || exit 1; \
+		[ -f $(REPORTS)/5_eco_again ] || break; \
+		mkdir -p $(REPORTS)/eco_round_$$round; \
+		cp $(REPORTS)/5_eco* $(REPORTS)/eco_round_$$round/; \
+	done
 	test -f $@
 	$(STAMPS) record eco
 

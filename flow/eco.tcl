@@ -1,8 +1,8 @@
 # ECO stage: repair the setup and hold misses that extraction shows on the routed database, route
 # the changes, and write 5_route.odb and 5_route.sdc again for the flow's final stage.
 # Run from the project folder, once for each of its three sessions in turn, as:
-#   ECO_PHASE=repair|route|report RESULTS=folder REPORTS=folder FLOW_HOME=... FLOW_DIR=flow PROJECT_DIR=. \
-#     openroad -exit -no_init -threads N flow/eco.tcl
+#   ECO_ROUND=1|2 ECO_PHASE=repair|route|report RESULTS=folder REPORTS=folder FLOW_HOME=... FLOW_DIR=flow \
+#     PROJECT_DIR=. openroad -exit -no_init -threads N flow/eco.tcl
 #
 # repair: extraction, repairs, legalization and incremental global route; writes 5_eco_unrouted.odb.
 # route:  detailed route, antenna check and fill, without the timer; writes 5_route_eco.odb.
@@ -46,6 +46,14 @@ if {$phase ni {repair route report}} {
 }
 set results $::env(RESULTS)
 set reports $::env(REPORTS)
+
+# A second round repairs what the first round's own route broke
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set last_round 2
+if {$eco_round ni {1 2}} {
+  error "ECO_ROUND is $eco_round, not 1 or 2"
+}
+set report_file [expr {$eco_round == 1 ? "5_eco.rpt" : "5_eco_round$eco_round.rpt"}]
 # The global route stage's margin, as the plan's Timing section derives it
 set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 6}]
 
@@ -171,9 +179,9 @@ proc hold_misses {margin} {
 }
 
 proc write_report {notes} {
-  global figures steps
-  set file [open [file join $::env(REPORTS) 5_eco.rpt] w]
-  puts $file "ECO on the routed database\n"
+  global figures steps eco_round report_file
+  set file [open [file join $::env(REPORTS) $report_file] w]
+  puts $file "ECO round $eco_round on the routed database\n"
   puts $file [format "%-30s %-6s %15s %15s %17s %15s" database corner "setup WNS (ps)" "setup TNS (ns)" \
     "hold worst (ps)" "hold TNS (ns)"]
   dict for {label corners} $figures {
@@ -301,6 +309,51 @@ if {$phase eq "route"} {
   if {![grt::have_routes]} {
     error "5_eco_unrouted.odb holds no global route guides"
   }
+  # The router reads each segment of a wire at its layer's default width, not at its non-default
+  # rule's, so on release run r14 it put 18 ECO and other wires 0.032 um from the 0.16 um clock trunk
+  # on M6, where the spacing table asks for 0.072 um. A patch as wide as the rule over each such
+  # segment makes the router see the trunk's real width. It must come before the session's first
+  # router command, and it changes neither the layout's shapes nor the extracted parasitics.
+  set patches 0
+  foreach net [[ord::get_db_block] getNets] {
+    set ndr [$net getNonDefaultRule]
+    set wire [$net getWire]
+    if {$ndr eq "NULL" || $wire eq "NULL"} continue
+    # skipped if patched and not rewritten since
+    set mark [odb::dbIntProperty_find $net wide_patch_length]
+    if {$mark ne "NULL" && [$mark getValue] == [$wire length]} continue
+    set boxes {}
+    set itr [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set seg [odb::dbWirePathShape]
+    $itr begin $wire
+    while {[$itr getNextPath $path]} {
+      while {[$itr getNextShape $seg]} {
+        set shape [$seg cget -shape]
+        set layer [$seg cget -layer]
+        set rule [$ndr getLayerRule $layer]
+        if {[$shape isVia] || $rule eq "NULL" || [$rule getWidth] <= [$layer getWidth]} continue
+        set p [$seg cget -point]
+        lappend boxes $layer $rule [$p x] [$p y] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+      }
+    }
+    if {![llength $boxes]} continue
+    # appended: existing paths and vias keep their order and ids
+    set encoder [odb::dbWireEncoder]
+    $encoder append $wire
+    foreach {layer rule x y x0 y0 x1 y1} $boxes {
+      $encoder newPath $layer [$net getWireType] $rule
+      $encoder addPoint $x $y
+      $encoder addRect [expr {$x0 - $x}] [expr {$y0 - $y}] [expr {$x1 - $x}] [expr {$y1 - $y}]
+      incr patches
+    }
+    $encoder end
+    if {$mark eq "NULL"} {
+      set mark [odb::dbIntProperty_create $net wide_patch_length 0]
+    }
+    $mark setValue [$wire length]
+  }
+  utl::info FLW 926 "$patches wide-wire patches on non-default-rule nets."
   step "detailed route session: load"
   source $::env(FLOW_DIR)/padding.tcl
   route_in_detail
@@ -352,12 +405,17 @@ if {$phase eq "report"} {
   report_checks -path_delay max -corner slow -group_path_count 3 -format full_clock_expanded -digits 1
   report_checks -path_delay min -corner fast -group_path_count 3 -format full_clock_expanded -digits 1
   step "final report"
-  # The detailed router's database is kept, and the ECO's takes its name.
-  file rename -force $results/5_route.sdc $results/5_route_pre_eco.sdc
+  # The database that this round started from is kept, and the ECO's takes its name.
+  set kept [expr {$eco_round == 1 ? "5_route_pre_eco" : "5_route_eco_round[expr {$eco_round - 1}]"}]
+  file rename -force $results/5_route.sdc $results/$kept.sdc
   file rename $results/5_route_eco.sdc $results/5_route.sdc
-  file rename -force $results/5_route.odb $results/5_route_pre_eco.odb
+  file rename -force $results/5_route.odb $results/$kept.odb
   file rename $results/5_route_eco.odb $results/5_route.odb
   file delete $results/5_eco_unrouted.odb
+  if {$eco_round < $last_round && [violated "ECO routed"]} {
+    close [open $reports/5_eco_again w]
+    lappend changes "The routed ECO still misses, so round [expr {$eco_round + 1}] follows."
+  }
   write_report $changes
   exit
 }
@@ -366,7 +424,7 @@ if {$phase eq "report"} {
 foreach old {5_eco_unrouted.odb 5_route_eco.odb 5_route_eco.sdc} {
   file delete $results/$old
 }
-file delete $state_file
+file delete $state_file $reports/5_eco_again
 
 read_db $results/5_route.odb
 set ::clock_tree_built 1
@@ -388,6 +446,11 @@ step report
 
 if {![violated "detailed route"]} {
   utl::info FLW 907 "No setup or hold miss after extraction, so the routed database is kept as it is."
+  if {$eco_round > 1} {
+    write_report {"No miss: 5_route.odb is the previous round's database unchanged."}
+    save_state
+    exit
+  }
   file copy -force $results/5_route.sdc $results/5_route_pre_eco.sdc
   file copy -force $results/5_route.odb $results/5_route_pre_eco.odb
   if {$renamed} {
@@ -417,13 +480,23 @@ step "incremental global route started"
 # Slew and capacitance on the extracted wires. Run r7's extracted slews at SS were up to 115 ps over
 # the limit where the global-route estimate had none; the margin covers the difference between this
 # extraction and sign-off's.
+# The resizer has no wire estimate for the nets that it makes here, only pin loads, so it drove the
+# long wires of release run r14 with BUFx2, and 47 pins on them broke the slew limit at SS once
+# routed (up to 862 ps). Its buffers are kept to BUFx6f and up. Setting a parasitics source for the
+# new nets is no way out: with one, the resizer rebuilt every net from its estimate, and all 92,501
+# nets of r14's database would have lost their wires.
+set weak_buffers {BUFx2_ASAP7_75t_* BUFx3_ASAP7_75t_* BUFx4_ASAP7_75t_* BUFx4f_ASAP7_75t_* BUFx5_ASAP7_75t_*}
+set_dont_use $weak_buffers
 repair_design -slew_margin 5 -cap_margin 5 -verbose
+unset_dont_use $weak_buffers
 step "design repair"
 
 # The router takes its routes of unchanged nets from the guides, and on run r7 these missed pins
 # that straddle a routing cell's edge (tracker/_07342_ and tracker/net15981), so rebuffering stopped
 # with RSZ-0074. Setup is repaired by sizing, threshold voltage and pin swaps, which keep every net.
-repair_timing -setup -setup_margin 0 -repair_tns 10 -skip_buffering -skip_buffer_removal -skip_gate_cloning \
+# The margin covers the difference between the global router's estimate of a changed net and its
+# detailed route.
+repair_timing -setup -setup_margin 5 -repair_tns 10 -skip_buffering -skip_buffer_removal -skip_gate_cloning \
   -verbose
 step "setup repair"
 

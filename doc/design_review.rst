@@ -107,7 +107,9 @@ and the flow runs.
        slew at TT 53.8 ps at most. Closed by run r11. Release run r14, with
        the trunk rule at widths the deck allows, routed and extracted: 330.1 ps
        and 49.9 ps at SS, 275.5 and 47.4 at TT, 247.2 and 47.7 at FF, clock
-       pin slew at TT 46.8 ps at most.
+       pin slew at TT 46.8 ps at most. Release run r15: 329.6 ps and 49.7 ps
+       at SS, 275.1 and 47.7 at TT, 246.8 and 48.0 at FF, clock pin slew at
+       TT 46.8 ps at most.
    * - DR-8
      - With the supply pins on M6 and M7 the shader core could only reach the
        grid through its own reserved tracks, and the drop was analysed with a
@@ -119,7 +121,8 @@ and the flow runs.
        static drop with sources on M8. Run r7, the sign-off run's drop at
        the workload's power, fed at the block's M8 pins: 1.65% (11.5 mV) on
        VDD and 1.74% (12.2 mV) on VSS. Release run r14, 32 tracker entries:
-       1.91% (13.4 mV) on VDD and 1.95% (13.6 mV) on VSS at 86.8 mW.
+       1.91% (13.4 mV) on VDD and 1.95% (13.6 mV) on VSS at 86.8 mW, and
+       the same in release run r15.
    * - R-1
      - The handle of a traversal object never left the block, so no shader
        could query, invoke or release it, and after 512 objects traversal
@@ -191,7 +194,7 @@ and the flow runs.
        at 1.08 um over the register files; the same estimate then read 9.1
        and 15.2 mV.
      - Static drop at sign-off. Run r7: 11.5 mV on VDD and 12.2 mV on VSS;
-       release run r14: 13.4 mV and 13.6 mV.
+       release runs r14 and r15: 13.4 mV and 13.6 mV.
    * - R-8
      - The two bank pairs side by side made a 66 um block of macros, and a
        repair buffer placed inside it could not be legalized.

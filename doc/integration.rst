@@ -9,20 +9,19 @@ is for the team that places and routes the shader core around it: what the
 block needs at its pins, what it leaves free, and which views describe it.
 
 The views are built from the final database of one routed run. The figures
-below come from release run r14, which has the 32-entry tracker and was built
-from a clean checkout through the post-route ECO to GDS, the whole sign-off
-run and the views. It is not signed off: setup misses by 4.5 ps at SS in three
-endpoints, 47 pins miss the slew limit at SS, the sign-off routing check finds
-18 M6 spacing markers beside the clock trunk, and 200.4 um of clock trunk wire
-lies off M6 and M7 (the project's README lists them). Figures marked r11 or r7
-come from the runs before it. Pins, layers and reserved tracks are set by the
+below come from release run r15, which has the 32-entry tracker and was built
+by one ``make signoff`` from a clean checkout through the post-route ECO to
+GDS, the whole sign-off run and the views. It is not signed off: 25 pins miss
+the slew limit at SS, and 214.7 um of clock trunk wire lies off M6 and M7 (the
+project's README lists both). Setup and hold are met at every corner. Figures
+marked r14, r11 or r7 come from the runs before it. Pins, layers and reserved tracks are set by the
 flow's scripts and stay as described.
 
 Outline and placement
 ---------------------
 
 The outline is 260 x 195 um from run r11 on (264 x 198 um in r7), with the
-standard-cell core 2.16 um inside it on every side. r14's abstract has that
+standard-cell core 2.16 um inside it on every side. r15's abstract has that
 size.
 
 The block must be placed in R0. Mirrored east to west, its reserved tracks
@@ -42,7 +41,7 @@ order, lowest bit at the lower coordinate. The published pin order gives every
 pin, and the table below sums it up. Positions are along the edge, from the
 southwest corner.
 
-.. list-table:: Pins by interface (r14's published pin order, the same as r11's and r7's)
+.. list-table:: Pins by interface (r15's published pin order, the same as r14's, r11's and r7's)
    :header-rows: 1
 
    * - interface
@@ -134,14 +133,14 @@ The shader core balances its tree against the block's insertion delay, which
 the Liberty models give as clock tree path arcs on each clock pin: the latest
 and the earliest arrival at a register or macro clock pin inside the block.
 The arcs carry no OCV derate. The plan's target is at most 350 ps of insertion
-and 80 ps of skew over every ``core_clk`` sink at every corner. r14 meets
-both after routing (``make clock-report``: 330.1 ps and 49.9 ps at SS, 275.5
-and 47.4 at TT, 247.2 and 47.7 at FF), as r11 did (349.7 ps and 61.2 ps at
+and 80 ps of skew over every ``core_clk`` sink at every corner. r15 meets
+both after routing (``make clock-report``: 329.6 ps and 49.7 ps at SS, 275.1
+and 47.7 at TT, 246.8 and 48.0 at FF), as r14 (330.1 ps and 49.9 ps at SS) and r11 did (349.7 ps and 61.2 ps at
 SS); r7 missed both. The models give each
 arc's rise and fall tables apart; the clock report's insertion is the later of
 the two.
 
-.. list-table:: Insertion delay of r14's functional models, rise and fall tables (ps)
+.. list-table:: Insertion delay of r15's functional models, rise and fall tables (ps)
    :header-rows: 1
 
    * - corner
@@ -150,25 +149,25 @@ the two.
      - ``reg_clk`` earliest
      - ``reg_clk`` latest
    * - SS
-     - 242.6, 260.4
-     - 300.6, 327.9
-     - 45.2, 48.4
-     - 54.9, 58.6
+     - 242.3, 259.5
+     - 300.2, 327.4
+     - 46.2, 49.6
+     - 56.4, 60.6
    * - TT
-     - 197.9, 211.2
-     - 253.0, 275.3
-     - 36.6, 38.2
-     - 45.7, 48.2
+     - 197.2, 210.3
+     - 252.6, 274.8
+     - 37.7, 39.5
+     - 47.5, 50.3
    * - FF
-     - 174.6, 185.5
-     - 228.7, 248.0
-     - 32.5, 33.3
-     - 41.6, 43.6
+     - 174.2, 184.9
+     - 228.3, 247.6
+     - 33.8, 34.8
+     - 43.4, 45.9
 
 The shift models give the same figures except the earliest ``core_clk``
-arrival: 242.6 and 261.4 ps at SS, 201.0 and 211.7 at TT, 178.3 and 186.1 at
-FF. r11's latest ``core_clk`` arrival in its models was 349.7 ps at SS, and
-r7's was 460.3 ps.
+arrival: 242.3 and 260.5 ps at SS, 200.8 and 210.9 at TT, 178.0 and 185.3 at
+FF. r14's latest ``core_clk`` arrival in its models was 327.9 ps at SS, r11's
+349.7 ps and r7's 460.3 ps.
 
 Scan
 ----
@@ -179,7 +178,7 @@ clocks. Shift runs with ``scan_en`` at 1. ASAP7's scan flip-flops have only an
 inverted output, so a chain with an odd number of inversions hands out its
 data inverted.
 
-.. list-table:: Scan chains (r14's scan shift run on the final netlist, 3,806 shift cycles)
+.. list-table:: Scan chains (r15's scan shift run on the final netlist, 3,806 shift cycles, the same as r14's)
    :header-rows: 1
 
    * - chain
@@ -290,7 +289,7 @@ Supply and IR drop
 ------------------
 
 ``VDD`` and ``VSS`` are the block's M8 straps, 17 of ``VDD`` and 18 of ``VSS``
-in r14, 1.2 um wide and running east-west across the core from x = 2.16 um to
+in r14 and r15, 1.2 um wide and running east-west across the core from x = 2.16 um to
 257.796 um. A ``VSS`` and
 ``VDD`` pair repeats every 10.8 um, with ``VSS`` centred at y = 7.12 um and
 ``VDD`` at 9.52 um in the first pair. The shader core's grid lands on these
@@ -301,7 +300,7 @@ measured with the sources on these M8 pins. The drops of the two levels add,
 so the shader core's own grid down to the straps comes on top of the block's
 figure.
 
-.. list-table:: Static drop with the sources on the M8 pins (r14 sign-off)
+.. list-table:: Static drop with the sources on the M8 pins (r15 sign-off, the same as r14's)
    :header-rows: 1
 
    * - rail
@@ -317,13 +316,13 @@ figure.
 The drop was found at TT with the testbench workload's activity, and with
 2.5 mW for each 256x256 macro and 0.8 mW for each smaller one. If the shader
 core holds the sum of both levels to 2.5%, its grid may drop 0.59% on ``VDD``
-and 0.55% on ``VSS`` down to these pins with r14's figures (86.8 mW in all, the same as r11's).
+and 0.55% on ``VSS`` down to these pins with r15's figures (86.8 mW in all, the same as r11's and r14's).
 
 Reserved tracks and what the abstract closes
 ---------------------------------------------
 
 Every fourth M7 track is reserved for the shader core. These are the vertical
-tracks at x = 0.016 um and every 0.256 um after it, 1,016 in all in r14, over the
+tracks at x = 0.016 um and every 0.256 um after it, 1,016 in all in r15, over the
 whole height of the block. The block keeps them free with routing obstructions, and the
 abstract leaves a strip of 0.096 um open at each, which holds one wire of the
 minimum width (0.032 um) at the minimum spacing from the obstructions beside
@@ -425,8 +424,8 @@ These figures rest on models or plans rather than on the block as built:
 - The SRAM macros are the platform's abstract models, with no layout.
 - The plan's first figure of about 50,000 placed instances was an estimate
   that the block misses. r7 has 98,008 standard cells with 40 tracker entries,
-  r11 has 90,026 at 32 entries, and release run r14 has 90,544 placed
-  standard cells, routed.
+  r11 has 90,026 at 32 entries, release run r14 has 90,544 placed
+  standard cells, routed, and release run r15 has 90,569.
 - Every figure marked r11 or r7 on this page, which comes from a run before
   the release run.
 
@@ -449,6 +448,9 @@ timing sessions are independent, so ``-j4`` runs four of them at once. The
 constraints for integration take the longest, about five minutes each on r14
 (ten minutes and 5 GB each on r11), because they load all three corners to
 find the reference pins.
+
+In release run r15's ``make signoff`` the views and their read-back ran in
+sequence after the own checks and took about 17 minutes.
 
 .. list-table:: Times with four jobs (r14's database, beside a whole sign-off run; r11's and r7's in brackets)
    :header-rows: 1

@@ -453,7 +453,10 @@ M6, which runs east-west and has no reserved track, and the minimum 0.032 um
 width with double spacing on M7, where a wider wire would come within 0.072 um
 of a reserved track. The deck forbids widths that are an even multiple of the
 minimum, which the double width of run r11 broke in 13 places; release run
-r14's sign-off found none with this rule. Below the branch
+r14's and r15's sign-off found none with this rule. A router session that
+reads the routed trunk back, as the ECO's does, sees each segment at the default
+width and keeps only 0.032 um from it, so the ECO lays a patch of the rule's
+width over each wide segment before it routes. Below the branch
 buffer the tree builder grows the H-tree to leaf buffers of up to 24 registers
 within 40 um. A clock gate with more than 20 registers is cloned, one clone for
 each group of nearby registers, so that every gate drives its registers

@@ -206,9 +206,25 @@ the tool.
        markers; DRC clean outside the stock classes; LVS clean
      - 90,544 standard cells; 12,735 um\ :sup:`2` of cells and 25,780 with
        the macros (sign-off)
+   * - r15
+     - release run: one ``make signoff`` of commit 8e9dfec from a clean
+       checkout with an empty build folder, 8 threads; the ECO with strong
+       long-wire buffers, trunk patches and a second round
+     - ECO in two rounds, each routed to zero violations, GDS, whole sign-off
+       run (slew open; the setup and spacing rows of r14 met and removed),
+       own checks, views; clock report after routing: insertion 329.6 ps and
+       skew 49.7 ps at SS
+     - +5.8 (sign-off, extracted)
+     - 0
+     - +4.6 at FF, met at every corner
+     - 0 (44 after the first route)
+     - flow's route as r14's; ECO routes 0 in both rounds; sign-off routing
+       check no marker; DRC clean outside the stock classes; LVS clean
+     - 90,569 standard cells; 12,738 um\ :sup:`2` of cells and 25,783 with
+       the macros (sign-off)
 
 Records: ``r1_trial_placement.rst``, ``r2_outline.rst``, ``r3_ci.rst``,
 ``r4_clock_tree.rst``, ``r5_route.rst``, ``r6_macro_clocks.rst``,
 ``r7_route.rst``, ``r8_clock_gates.rst`` (r8 and r9), ``r10_htree.rst``,
 ``r11_tracker32.rst``, ``r11_route.rst``, ``r12_routability.rst``,
-``r13_trunk_rule.rst``, ``r14_release.rst``.
+``r13_trunk_rule.rst``, ``r14_release.rst``, ``r15_release.rst``.

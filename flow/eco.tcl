@@ -154,26 +154,6 @@ proc net_pins {} {
   return $pins
 }
 
-# A checksum of the pins of every signal net by instance and pin name only: the nets whose
-# connections the design repair changes.
-proc net_links {} {
-  set links {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set terms {}
-    foreach iterm [$net getITerms] {
-      lappend terms [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
-    }
-    foreach bterm [$net getBTerms] {
-      lappend terms [$bterm getName]
-    }
-    dict set links [$net getName] [zlib crc32 [lsort $terms]]
-  }
-  return $links
-}
-
 # Register pins within the hold margin, as the global route stage finds them; macro pins are left
 # to repair_timing.
 proc hold_misses {margin} {
@@ -457,12 +437,6 @@ source $::env(FLOW_DIR)/plain_names.tcl
 set renamed [plain_names]
 step load
 
-# The estimator sets itself up on its first estimate of every net; without that, an estimate of a
-# single net crashed (computeAverageCutResistance, signal 11). The extraction read next replaces
-# every one of these estimates.
-estimate_parasitics -placement
-step "placement estimate, replaced by the extraction"
-
 extract $results/5_route.odb
 record_figures "detailed route"
 report_checks -path_delay max -corner slow -group_path_count 3 -format full_clock_expanded -digits 1
@@ -508,52 +482,13 @@ step "incremental global route started"
 # extraction and sign-off's.
 # The resizer has no wire estimate for the nets that it makes here, only pin loads, so it drove the
 # long wires of release run r14 with BUFx2, and 47 pins on them broke the slew limit at SS once
-# routed (up to 862 ps). Its buffers are kept to BUFx6f and up.
-# The nets that miss the slew limit after the detailed route cross the bank SRAMs, whose M1 to M4
-# obstructions leave M6 the only horizontal layer above them, and their routes go round the macros'
-# top edge: on release run r15, 337 um of wire with 162 vias for 117 um between its pins (wire19868's
-# net). Against their extracted slews, a Steiner estimate with the platform's wire RC read 72 to 172
-# ps where extraction read 320 to 587, and the same estimate with 2.5 to 3.4 times the wire's
-# resistance and capacitance per micron matched them. So the resizer builds its repeater chains with
-# three times the platform's wire RC, each net that it makes or rewires gets an estimate on that
-# wire, and the repair runs again, at most three times, while the estimate still shows a miss. The
-# nets that it leaves alone keep their extracted wires. A wider margin (10%) covers the spread of
-# the detour between nets.
+# routed (up to 862 ps). Its buffers are kept to BUFx6f and up. Setting a parasitics source for the
+# new nets is no way out: with one, the resizer rebuilt every net from its estimate, and all 92,501
+# nets of r14's database would have lost their wires.
 set weak_buffers {BUFx2_ASAP7_75t_* BUFx3_ASAP7_75t_* BUFx4_ASAP7_75t_* BUFx4f_ASAP7_75t_* BUFx5_ASAP7_75t_*}
-set detour 3.0
-set file [open $::env(FLOW_HOME)/platforms/asap7/setRC.tcl]
-set platform_rc [read $file]
-close $file
-if {![regexp {set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} $platform_rc -> wire_res wire_cap]} {
-  error "no signal wire RC in the platform's setRC.tcl"
-}
-set_wire_rc -signal -resistance [expr {$wire_res * $detour}] -capacitance [expr {$wire_cap * $detour}]
 set_dont_use $weak_buffers
-set links [net_links]
-for {set pass 1} {$pass <= 3} {incr pass} {
-  repair_design -slew_margin 10 -cap_margin 5 -verbose
-  set estimated 0
-  dict for {name terms} [net_links] {
-    if {[dict exists $links $name] && [dict get $links $name] eq $terms} {
-      continue
-    }
-    set net [sta::find_net $name]
-    if {$net eq "NULL" || $net eq ""} {
-      error "the timer has no net $name"
-    }
-    est::estimate_parasitic_net $net
-    incr estimated
-  }
-  sta::delays_invalid
-  set misses [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-  utl::info FLW 921 "Design repair pass $pass: $estimated nets made or rewired, estimated on $detour times\
-    the platform's wire RC; [lindex $misses 0] slew and [lindex $misses 1] capacitance violations."
-  if {[lindex $misses 0] + [lindex $misses 1] == 0} {
-    break
-  }
-}
+repair_design -slew_margin 5 -cap_margin 5 -verbose
 unset_dont_use $weak_buffers
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 step "design repair"
 
 # The router takes its routes of unchanged nets from the guides, and on run r7 these missed pins

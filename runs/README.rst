@@ -223,8 +223,22 @@ the tool.
      - 90,569 standard cells; 12,738 um\ :sup:`2` of cells and 25,783 with
        the macros (sign-off)
 
+   * - r16
+     - r15's detailed route, restarted at commit a2be3f3: the ECO's design
+       repair on three times the platform's wire RC with a Steiner estimate
+       of every net it changes (turned back by commit e968157)
+     - ECO round 1 routed to zero violations; round 2's repair stopped on
+       EST-0104; no final stage, no sign-off run
+     - -13.8 (ECO round 1, extracted, 2 endpoints)
+     - not read
+     - +5.3 at FF
+     - not read (incremental route)
+     - ECO route 0 after its second session
+     - 733 cells added by the repair, 214 of them long-wire buffers
+
 Records: ``r1_trial_placement.rst``, ``r2_outline.rst``, ``r3_ci.rst``,
 ``r4_clock_tree.rst``, ``r5_route.rst``, ``r6_macro_clocks.rst``,
 ``r7_route.rst``, ``r8_clock_gates.rst`` (r8 and r9), ``r10_htree.rst``,
 ``r11_tracker32.rst``, ``r11_route.rst``, ``r12_routability.rst``,
-``r13_trunk_rule.rst``, ``r14_release.rst``, ``r15_release.rst``.
+``r13_trunk_rule.rst``, ``r14_release.rst``, ``r15_release.rst``,
+``r16_wire_model.rst``.

@@ -70,7 +70,7 @@ Done:
 - Flow stages are redone when the content of their inputs changes (`scripts/stage_stamps.py`, below).
 
 Open:
-- Slew: 25 pins over 320 ps at SS on r15 (19 at TT and FF), worst 587.3 ps at `shader/_08377_/A2`. On the first ECO round's database 19 of them sat behind the ECO's own long-wire buffers (BUFx6f now, BUFx2 in r14) and 6 behind buffers of the global route stage. The ECO's design repair has no wire estimate for the nets it makes, so a buffer it places for a long wire still leaves a segment too long for it, and the second round cannot see what it splits. A global parasitics source for the new nets was tried on r14's database and turned back: with the global router's estimate the repair stopped on RSZ-0074, and with placement estimates 92,283 nets changed and would have lost their wires (`runs/r15_release.rst`).
+- Slew: 25 pins over 320 ps at SS on r15 (19 at TT and FF), worst 587.3 ps at `shader/_08377_/A2`. On the first ECO round's database 19 of them sat behind the ECO's own long-wire buffers (BUFx6f now, BUFx2 in r14) and 6 behind buffers of the global route stage. The ECO's design repair has no wire estimate for the nets it makes, so a buffer it places for a long wire still leaves a segment too long for it, and the second round cannot see what it splits. A global parasitics source for the new nets was tried on r14's database and turned back: with the global router's estimate the repair stopped on RSZ-0074, and with placement estimates 92,283 nets changed and would have lost their wires (`runs/r15_release.rst`). Run r16 (`runs/r16_wire_model.rst`) then gave the ECO's design repair a Steiner estimate of every net it makes or rewires, on three times the platform's wire RC (the ratio of extracted to estimated slew on r15's violators was 2.5 to 3.4): on r15's detailed route it placed 214 buffers of BUFx6f and up in the channels between the bank SRAMs with no slew left in its estimate, but routed it gave 23 slew violations and -13.8 ps of setup at SS, since the router sent the new nets across the SRAMs round the macros instead of over them (one 36 um connection routed 273 um), and its second round stopped on the tool's EST-0104. That change was turned back (commit e968157), so main's flow is r15's. This is the third attempt on these nets (r14's BUFx2 repair, r15's strong buffers, r16's wire model); what limits slew is the floorplan, nets between the bank SRAMs' channels that cross SRAMs blocking M1 to M4.
 - Trunk layers: 214.7 um of clock trunk wire off M6 and M7 in 1,162 shapes beyond the pin-access bound on r15 (r14: 200.4 um, r11: 183.0 um), short M2 to M5 jogs at the tree buffers' pins. Moving the trunk cells clear of the straps did not reduce it, and the wider M6 rule of r13 did not either. The router chooses that access; route guides or pre-routed access for the trunk nets are not tried yet, and the `core_clk` port still sits under an M6 strap pair (moving the clock pins up by 0.6 um clears it; not made).
 - Routability changes (lower placement density, the six- and seven-pin AND-OR cells out of synthesis) were tried in r12 and turned back (`runs/r12_routability.rst`); the routes of r11, r13, r14 and r15 converged without them.
 - The design is about 1.8 times the original estimate of 50,000 instances at the smallest accepted tracker. `make check-layout` holds the placed count to the measured synthesis plus 10%.

@@ -236,9 +236,23 @@ the tool.
      - ECO route 0 after its second session
      - 733 cells added by the repair, 214 of them long-wire buffers
 
+   * - r17
+     - commit e968157 (r15's flow) from a clean checkout on a new machine,
+       8 threads; then the trunk nets routed alone on its global route
+       (``scripts/trunk_route_probe.tcl``), with and without a free site
+       beside each trunk cell
+     - flow's detailed route; compliance report on it (167.962 um of trunk
+       wire off M6 and M7, 282.650 um in each probe); no ECO
+     - +0.01 (global route stage, estimate)
+     - 0
+     - +6.08 (global route stage, estimate)
+     - 0 (44 after the first route)
+     - 33,785 after the first pass, 0 after the sixth, as r14 and r15
+     - 25,946 um\ :sup:`2` (global route stage)
+
 Records: ``r1_trial_placement.rst``, ``r2_outline.rst``, ``r3_ci.rst``,
 ``r4_clock_tree.rst``, ``r5_route.rst``, ``r6_macro_clocks.rst``,
 ``r7_route.rst``, ``r8_clock_gates.rst`` (r8 and r9), ``r10_htree.rst``,
 ``r11_tracker32.rst``, ``r11_route.rst``, ``r12_routability.rst``,
 ``r13_trunk_rule.rst``, ``r14_release.rst``, ``r15_release.rst``,
-``r16_wire_model.rst``.
+``r16_wire_model.rst``, ``r17_trunk_access.rst``.

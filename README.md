@@ -67,11 +67,13 @@ Done:
 - Run r13 (`runs/r13_trunk_rule.rst`): the trunk rule at widths the deck allows, from an empty build folder through the global route stage in 37.7 minutes on this machine (synthesis 3.0, floorplan 1.7, global placement 6.8, rest of placement 3.1, clock tree 6.6 and global route stage 16.6 minutes), no overflow; detailed route to zero violations in 70 minutes (r11: 2 h 48 min on the machine before); the ECO stage's repair in its own session (setup +2.7 ps, hold +6.0 ps before its route, 557 cells added), its detailed route not finished in the session.
 - Release run r14 (`runs/r14_release.rst`): every stage from an empty build folder, the ECO stage to a clean route, GDS, the whole sign-off run, the own checks and the views, in three invocations; hold met at every corner, setup -4.5 ps, LVS clean, DRC clean on the new trunk rule, clock tree and IR drop met.
 - Release run r15 (`runs/r15_release.rst`): one uninterrupted `make signoff` from an empty build folder, with the ECO's long-wire buffers kept to BUFx6f and up, the trunk patches before its route and its second round. Setup met (+5.8 ps at SS), no marker in the sign-off routing check, slew down from 47 to 25 pins at SS; the cause of r14's M6 spacing markers found (the router reads a routed database's trunk segments at the default width).
+- Run r16 (`runs/r16_wire_model.rst`): the ECO's design repair on three times the platform's wire RC, restarted from r15's detailed route; worse than r15 (23 slew pins, -13.8 ps after its first round, its second round stopped on EST-0104) and turned back.
+- Run r17 (`runs/r17_trunk_access.rst`): commit e968157 from a clean checkout on a new machine through the flow's detailed route in 1 h 32 min on 8 threads, with every figure read (global route stage +0.01 ps and +6.08 ps, detailed route 33,785 to 0 violations in six passes) equal to r14's and r15's; the compliance report on that route before the ECO, and the trunk nets routed alone by `scripts/trunk_route_probe.tcl`.
 - Flow stages are redone when the content of their inputs changes (`scripts/stage_stamps.py`, below).
 
 Open:
 - Slew: 25 pins over 320 ps at SS on r15 (19 at TT and FF), worst 587.3 ps at `shader/_08377_/A2`. On the first ECO round's database 19 of them sat behind the ECO's own long-wire buffers (BUFx6f now, BUFx2 in r14) and 6 behind buffers of the global route stage. The ECO's design repair has no wire estimate for the nets it makes, so a buffer it places for a long wire still leaves a segment too long for it, and the second round cannot see what it splits. A global parasitics source for the new nets was tried on r14's database and turned back: with the global router's estimate the repair stopped on RSZ-0074, and with placement estimates 92,283 nets changed and would have lost their wires (`runs/r15_release.rst`). Run r16 (`runs/r16_wire_model.rst`) then gave the ECO's design repair a Steiner estimate of every net it makes or rewires, on three times the platform's wire RC (the ratio of extracted to estimated slew on r15's violators was 2.5 to 3.4): on r15's detailed route it placed 214 buffers of BUFx6f and up in the channels between the bank SRAMs with no slew left in its estimate, but routed it gave 23 slew violations and -13.8 ps of setup at SS, since the router sent the new nets across the SRAMs round the macros instead of over them (one 36 um connection routed 273 um), and its second round stopped on the tool's EST-0104. That change was turned back (commit e968157), so main's flow is r15's. This is the third attempt on these nets (r14's BUFx2 repair, r15's strong buffers, r16's wire model); what limits slew is the floorplan, nets between the bank SRAMs' channels that cross SRAMs blocking M1 to M4.
-- Trunk layers: 214.7 um of clock trunk wire off M6 and M7 in 1,162 shapes beyond the pin-access bound on r15 (r14: 200.4 um, r11: 183.0 um), short M2 to M5 jogs at the tree buffers' pins. Moving the trunk cells clear of the straps did not reduce it, and the wider M6 rule of r13 did not either. The router chooses that access; route guides or pre-routed access for the trunk nets are not tried yet, and the `core_clk` port still sits under an M6 strap pair (moving the clock pins up by 0.6 um clears it; not made).
+- Trunk layers: 214.7 um of clock trunk wire off M6 and M7 in 1,162 shapes beyond the pin-access bound on r15 (r14: 200.4 um, r11: 183.0 um), short M2 to M5 jogs at the tree buffers' pins. Moving the trunk cells clear of the straps did not reduce it, and the wider M6 rule of r13 did not either. Run r17 (`runs/r17_trunk_access.rst`) read the flow's detailed route before the ECO for the first time: 167.962 um in 1,131 shapes, so the ECO's routes add about 47 um. Its probes routed the trunk nets alone, without the other 92,400 nets, and again with a free site beside each of the 469 trunk cells: 282.650 um both times, so neither crowding by other nets nor the neighbouring cells' pins is the cause. The cause found is the router's choice of layer for the last stretch into a pin's routing cell: the global route's guides give it M1 to M5 over the whole 0.57 um cell at each pin, and it runs the approach on M4 or M2 as readily as on M6. This is the third attempt on the trunk layers (r11 straps, r13 rule, r17 probes). Not tried: straightening those stacks on the routed database as a scripted stage with the router's DRC check after it, and pre-routed access for the trunk pins; the `core_clk` port still sits under an M6 strap pair (moving the clock pins up by 0.6 um clears it; not made).
 - Routability changes (lower placement density, the six- and seven-pin AND-OR cells out of synthesis) were tried in r12 and turned back (`runs/r12_routability.rst`); the routes of r11, r13, r14 and r15 converged without them.
 - The design is about 1.8 times the original estimate of 50,000 instances at the smallest accepted tracker. `make check-layout` holds the placed count to the measured synthesis plus 10%.
 - The whole sign-off run's constraint audit traces each of the 1,447 ports alone in each of its six mode and corner sessions; it took most of r7's 2 h 9 min and r11's 56.5 minutes, and r14's and r15's whole runs took 27 and 35 minutes on this machine with 8 jobs. Nothing in the project's files sets this.
@@ -96,6 +98,7 @@ Required tools: the machine's `signoff` command, which is the project's sign-off
 | `make final` | fill, the final database, extraction report and GDS | 5.8 min (r15) |
 | `make signoff` | every stage, the whole sign-off run, the own checks and the views | 4 h 45 min from a clean checkout (r15, one invocation); the whole sign-off run 35.1 min with 8 jobs on r15 (56.5 min on r11, 2 h 9 min on r7 on slower machines) |
 | `make early` | early sign-off on the placed database | 4 min |
+| `openroad -threads 8 scripts/trunk_route_probe.tcl` (with `IN_ODB`, `OUT_DIR`, `FLOW_DIR`, `PROBE_PAD`) | diagnosis: the trunk nets alone routed in detail on a global route database, for the compliance report | 9 min, 21 GB (r17) |
 | `make check-floorplan`, `make check-layout`, `make compliance` | floorplan and scan targets, SLVT share and instance count, compliance report (routed database) | under a minute each |
 | `make clock-report CLOCK_STAGE=4_cts` | clock insertion and skew at SS, TT and FF | 2 min on 2 threads (r14's final database) |
 | `make scan-shift SCAN_ODB=...` | scan shift simulation of the layout netlist through every chain; two copies must not run in one build folder at once | 2 to 5 min |

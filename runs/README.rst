@@ -239,10 +239,11 @@ the tool.
    * - r17
      - commit e968157 (r15's flow) from a clean checkout on a new machine,
        8 threads; then the trunk nets routed alone on its global route
-       (``scripts/trunk_route_probe.tcl``), with and without a free site
-       beside each trunk cell
+       (``scripts/trunk_route_probe.tcl``): as built, with a free site
+       beside each trunk cell, and with their guides below M6 cut to the pins
      - flow's detailed route; compliance report on it (167.962 um of trunk
-       wire off M6 and M7, 282.650 um in each probe); no ECO
+       wire off M6 and M7; 282.650 um in the first two probes, 254.247 with
+       the guides cut to the pins); no ECO
      - +0.01 (global route stage, estimate)
      - 0
      - +6.08 (global route stage, estimate)

@@ -96,7 +96,8 @@ Probes: the trunk nets routed alone
 signal net that is not a trunk net (92,400 nets, 75 kept) and runs the flow's
 detailed router on the rest, 8 threads, about 9 minutes and 21 GB each. With
 ``PROBE_PAD=1`` it first gives every one of the 469 trunk cells one empty site
-on each side and legalizes the other cells around them.
+on each side and legalizes the other cells around them; with
+``PROBE_GUIDES=1`` it cuts the trunk nets' guides below M6 to their pins.
 
 - Trunk nets alone (``PROBE_PAD=0``): the router has no other net to avoid,
   and the report reads 282.650 um in 1,006 shapes (M2 16.8, M3 62.8,
@@ -118,14 +119,30 @@ on each side and legalizes the other cells around them.
      clock trunk wires off M6 and M7             282.650 um         0  FAIL
 
   The cells next to the trunk cells' pins do not shape their access.
+- Trunk nets alone, with every guide of theirs below M6 cut to the outline of
+  the pins inside it, grown by the compliance report's reach for its layer
+  and 60 nm more (``PROBE_GUIDES=1``; 2,714 guides cut): 254.247 um in 937
+  shapes (M2 13.7, M3 52.2, M4 110.1, M5 78.3 um), 10% less than the same
+  nets with the global route's guides; on the leaf-level nets 70.5 um instead
+  of 89.0. The guides shape part of the access, and the router leaves them
+  where it finds that cheaper.
 
-These two probes are the third attempt on the trunk layers, after the trunk
-cells moved clear of the straps (r11) and the wider M6 rule (r13). Each ruled out
-the cause it was aimed at. What limits the figure is the router's own choice of
-layer for the last stretch of a trunk net into a pin's routing cell; the
-project has no setting that tells the router to prefer M6 and M7 there.
+  .. code-block:: text
 
-Not tried: straightening each such stack on the routed database (moving the
+     [INFO FLW-0938] Trunk route probe: 2714 guides below M6 cut to their pins.
+     clock trunk wires off M6 and M7             254.247 um         0  FAIL
+
+These probes are the third attempt on the trunk layers, after the trunk
+cells moved clear of the straps (r11) and the wider M6 rule (r13). Two ruled
+out the cause they were aimed at, and the third moved a tenth of the figure.
+What limits the figure is the router's own choice of layer for the last
+stretch of a trunk net into a pin's routing cell; the router has no setting
+that makes it prefer M6 and M7 there, and it leaves narrower guides where it
+finds that cheaper.
+
+Not tried: the guides cut to the pins in the flow's own global route stage
+and measured on a full detailed route (only the probe has them);
+straightening each such stack on the routed database (moving the
 M4 to M6 part of the stack over the pin and extending the M6 wire to it, where
 the M5 and M6 tracks are free), with the router's DRC check after it, as a
 scripted stage; and pre-routed access stubs for the trunk pins before the

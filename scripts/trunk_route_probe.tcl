@@ -6,9 +6,11 @@
 # the flow's router, so that the compliance report can be read on the trunk nets' own routes,
 # without the other nets around them. With PROBE_PAD=1 every cell on a trunk net first gets one
 # empty site on each side, and the other cells are legalized around them, to see whether the
-# neighbouring cells' pins shape the trunk nets' pin access.
+# neighbouring cells' pins shape the trunk nets' pin access. With PROBE_GUIDES=1 every guide of a
+# trunk net below M6 is cut to the outline of the net's pins inside it, grown by the compliance
+# report's reach for that layer and 60 nm more, to see how far the guides shape that access.
 #
-#   IN_ODB=.../5_1_grt.odb OUT_DIR=... [PROBE_PAD=1] FLOW_DIR=flow \
+#   IN_ODB=.../5_1_grt.odb OUT_DIR=... [PROBE_PAD=1] [PROBE_GUIDES=1] FLOW_DIR=flow \
 #     openroad -exit -no_init -threads 8 scripts/trunk_route_probe.tcl
 #   openroad -python -exit scripts/compliance_report.py --odb $OUT_DIR/trunk_probe.odb --out ...
 #
@@ -84,6 +86,51 @@ if {[info exists ::env(PROBE_PAD)] && $::env(PROBE_PAD)} {
   # Trunk cells that the flow fixed side by side fail the padding check; the probe reads on.
   catch {check_placement -verbose}
   utl::info FLW 937 "Trunk route probe: [dict size $cells] trunk cells, [close_trunk_cells $block $cells] with a cell within one site after the padding, $before before it."
+}
+
+if {[info exists ::env(PROBE_GUIDES)] && $::env(PROBE_GUIDES)} {
+  # reach per layer in nm along x and y, as the compliance report derives it for ASAP7
+  set reach {M1 {0 37} M2 {46 37} M3 {46 92} M4 {129 92} M5 {129 175}}
+  set top [[[ord::get_db_tech] findLayer M6] getRoutingLevel]
+  set cut 0
+  foreach net [trunk_nets] {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    foreach guide [$net getGuides] {
+      set layer [$guide getLayer]
+      set level [$layer getRoutingLevel]
+      if {$level == 0 || $level >= $top} continue
+      set box [$guide getBox]
+      lassign [dict get $reach [$layer getName]] reach_x reach_y
+      set hits {}
+      foreach pin $pins {
+        lassign $pin x0 y0 x1 y1
+        if {$x0 < [$box xMax] && $x1 > [$box xMin] && $y0 < [$box yMax] && $y1 > [$box yMin]} {
+          lappend hits $pin
+        }
+      }
+      if {![llength $hits]} continue
+      set x0 [expr {max([$box xMin], [tcl::mathfunc::min {*}[lmap pin $hits {lindex $pin 0}]] - $reach_x - 60)}]
+      set y0 [expr {max([$box yMin], [tcl::mathfunc::min {*}[lmap pin $hits {lindex $pin 1}]] - $reach_y - 60)}]
+      set x1 [expr {min([$box xMax], [tcl::mathfunc::max {*}[lmap pin $hits {lindex $pin 2}]] + $reach_x + 60)}]
+      set y1 [expr {min([$box yMax], [tcl::mathfunc::max {*}[lmap pin $hits {lindex $pin 3}]] + $reach_y + 60)}]
+      set via_layer [$guide getViaLayer]
+      set congested [$guide isCongested]
+      set to_term [$guide isConnectedToTerm]
+      odb::dbGuide_destroy $guide
+      set new [odb::dbGuide_create $net $layer $via_layer [odb::Rect x $x0 $y0 $x1 $y1] $congested]
+      $new setIsConnectedToTerm $to_term
+      incr cut
+    }
+  }
+  utl::info FLW 938 "Trunk route probe: $cut guides below M6 cut to their pins."
 }
 
 detailed_route -output_drc $::env(OUT_DIR)/drc.rpt -verbose 1

@@ -73,7 +73,7 @@ Done:
 
 Open:
 - Slew: 25 pins over 320 ps at SS on r15 (19 at TT and FF), worst 587.3 ps at `shader/_08377_/A2`. On the first ECO round's database 19 of them sat behind the ECO's own long-wire buffers (BUFx6f now, BUFx2 in r14) and 6 behind buffers of the global route stage. The ECO's design repair has no wire estimate for the nets it makes, so a buffer it places for a long wire still leaves a segment too long for it, and the second round cannot see what it splits. A global parasitics source for the new nets was tried on r14's database and turned back: with the global router's estimate the repair stopped on RSZ-0074, and with placement estimates 92,283 nets changed and would have lost their wires (`runs/r15_release.rst`). Run r16 (`runs/r16_wire_model.rst`) then gave the ECO's design repair a Steiner estimate of every net it makes or rewires, on three times the platform's wire RC (the ratio of extracted to estimated slew on r15's violators was 2.5 to 3.4): on r15's detailed route it placed 214 buffers of BUFx6f and up in the channels between the bank SRAMs with no slew left in its estimate, but routed it gave 23 slew violations and -13.8 ps of setup at SS, since the router sent the new nets across the SRAMs round the macros instead of over them (one 36 um connection routed 273 um), and its second round stopped on the tool's EST-0104. That change was turned back (commit e968157), so main's flow is r15's. This is the third attempt on these nets (r14's BUFx2 repair, r15's strong buffers, r16's wire model); what limits slew is the floorplan, nets between the bank SRAMs' channels that cross SRAMs blocking M1 to M4.
-- Trunk layers: 214.7 um of clock trunk wire off M6 and M7 in 1,162 shapes beyond the pin-access bound on r15 (r14: 200.4 um, r11: 183.0 um), short M2 to M5 jogs at the tree buffers' pins. Moving the trunk cells clear of the straps did not reduce it, and the wider M6 rule of r13 did not either. Run r17 (`runs/r17_trunk_access.rst`) read the flow's detailed route before the ECO for the first time: 167.962 um in 1,131 shapes, so the ECO's routes add about 47 um. Its probes routed the trunk nets alone, without the other 92,400 nets, and again with a free site beside each of the 469 trunk cells: 282.650 um both times, so neither crowding by other nets nor the neighbouring cells' pins is the cause. The cause found is the router's choice of layer for the last stretch into a pin's routing cell: the global route's guides give it M1 to M5 over the whole 0.57 um cell at each pin, and it runs the approach on M4 or M2 as readily as on M6. This is the third attempt on the trunk layers (r11 straps, r13 rule, r17 probes). Not tried: straightening those stacks on the routed database as a scripted stage with the router's DRC check after it, and pre-routed access for the trunk pins; the `core_clk` port still sits under an M6 strap pair (moving the clock pins up by 0.6 um clears it; not made).
+- Trunk layers: 214.7 um of clock trunk wire off M6 and M7 in 1,162 shapes beyond the pin-access bound on r15 (r14: 200.4 um, r11: 183.0 um), short M2 to M5 jogs at the tree buffers' pins. Moving the trunk cells clear of the straps did not reduce it, and the wider M6 rule of r13 did not either. Run r17 (`runs/r17_trunk_access.rst`) read the flow's detailed route before the ECO for the first time: 167.962 um in 1,131 shapes, so the ECO's routes add about 47 um. Its probes routed the trunk nets alone, without the other 92,400 nets, and again with a free site beside each of the 469 trunk cells: 282.650 um both times, so neither crowding by other nets nor the neighbouring cells' pins is the cause. With the trunk nets' guides below M6 cut to their pins it read 254.247 um, 10% less. The cause found is the router's choice of layer for the last stretch into a pin's routing cell: the global route's guides give it M1 to M5 over the whole 0.57 um cell at each pin, and it runs the approach on M4 or M2 as readily as on M6. This is the third attempt on the trunk layers (r11 straps, r13 rule, r17 probes). Not tried: the guides cut to the pins in the flow itself, measured on a full route; straightening those stacks on the routed database as a scripted stage with the router's DRC check after it, and pre-routed access for the trunk pins; the `core_clk` port still sits under an M6 strap pair (moving the clock pins up by 0.6 um clears it; not made).
 - Routability changes (lower placement density, the six- and seven-pin AND-OR cells out of synthesis) were tried in r12 and turned back (`runs/r12_routability.rst`); the routes of r11, r13, r14 and r15 converged without them.
 - The design is about 1.8 times the original estimate of 50,000 instances at the smallest accepted tracker. `make check-layout` holds the placed count to the measured synthesis plus 10%.
 - The whole sign-off run's constraint audit traces each of the 1,447 ports alone in each of its six mode and corner sessions; it took most of r7's 2 h 9 min and r11's 56.5 minutes, and r14's and r15's whole runs took 27 and 35 minutes on this machine with 8 jobs. Nothing in the project's files sets this.
@@ -98,7 +98,7 @@ Required tools: the machine's `signoff` command, which is the project's sign-off
 | `make final` | fill, the final database, extraction report and GDS | 5.8 min (r15) |
 | `make signoff` | every stage, the whole sign-off run, the own checks and the views | 4 h 45 min from a clean checkout (r15, one invocation); the whole sign-off run 35.1 min with 8 jobs on r15 (56.5 min on r11, 2 h 9 min on r7 on slower machines) |
 | `make early` | early sign-off on the placed database | 4 min |
-| `openroad -threads 8 scripts/trunk_route_probe.tcl` (with `IN_ODB`, `OUT_DIR`, `FLOW_DIR`, `PROBE_PAD`) | diagnosis: the trunk nets alone routed in detail on a global route database, for the compliance report | 9 min, 21 GB (r17) |
+| `openroad -threads 8 scripts/trunk_route_probe.tcl` (with `IN_ODB`, `OUT_DIR`, `FLOW_DIR`, `PROBE_PAD`, `PROBE_GUIDES`) | diagnosis: the trunk nets alone routed in detail on a global route database, optionally with a free site beside each trunk cell or with their guides below M6 cut to the pins, for the compliance report | 9 min, 21 GB (r17) |
 | `make check-floorplan`, `make check-layout`, `make compliance` | floorplan and scan targets, SLVT share and instance count, compliance report (routed database) | under a minute each |
 | `make clock-report CLOCK_STAGE=4_cts` | clock insertion and skew at SS, TT and FF | 2 min on 2 threads (r14's final database) |
 | `make scan-shift SCAN_ODB=...` | scan shift simulation of the layout netlist through every chain; two copies must not run in one build folder at once | 2 to 5 min |

@@ -223,5 +223,9 @@ report_checks -path_delay max -corner slow -group_path_count 3 -format full_cloc
 report_checks -path_delay min -corner fast -group_path_count 3 -format full_clock_expanded -digits 1
 check_placement -verbose
 
+# The trunk nets' guides below M6 cut to their pins, for the detailed route (trunk_guides.tcl says why)
+source $::env(FLOW_DIR)/trunk_guides.tcl
+cut_trunk_guides
+
 write_db $results/5_1_grt.odb
 write_sdc -no_timestamp $results/5_1_grt.sdc

@@ -2,13 +2,13 @@
 #
 # A diagnosis tool, not a flow stage and not a check. It reads a database with global route
 # guides (normally 5_1_grt.odb), removes every signal net that is not a trunk net, as the
-# compliance report and flow/trunk_place.tcl find them, and routes what is left in detail with
+# compliance report and flow/trunk_nets.tcl find them, and routes what is left in detail with
 # the flow's router, so that the compliance report can be read on the trunk nets' own routes,
 # without the other nets around them. With PROBE_PAD=1 every cell on a trunk net first gets one
 # empty site on each side, and the other cells are legalized around them, to see whether the
-# neighbouring cells' pins shape the trunk nets' pin access. With PROBE_GUIDES=1 every guide of a
-# trunk net below M6 is cut to the outline of the net's pins inside it, grown by the compliance
-# report's reach for that layer and 60 nm more, to see how far the guides shape that access.
+# neighbouring cells' pins shape the trunk nets' pin access. With PROBE_GUIDES=1 the trunk nets'
+# guides below M6 are cut to their pins as flow/trunk_guides.tcl does, for a database whose
+# guides were not cut (one from before that file was in the flow).
 #
 #   IN_ODB=.../5_1_grt.odb OUT_DIR=... [PROBE_PAD=1] [PROBE_GUIDES=1] FLOW_DIR=flow \
 #     openroad -exit -no_init -threads 8 scripts/trunk_route_probe.tcl
@@ -24,14 +24,10 @@ foreach name {IN_ODB OUT_DIR FLOW_DIR} {
 read_db $::env(IN_ODB)
 set block [ord::get_db_block]
 
-# trunk_nets is taken from the flow's own file, so that the probe finds the nets that the flow does.
-set source [open $::env(FLOW_DIR)/trunk_place.tcl]
-set text [read $source]
-close $source
-if {![regexp {(?w)^proc trunk_nets \{\} \{$.*?^\}$} $text body]} {
-  utl::error FLW 934 "trunk route probe: no trunk_nets procedure in trunk_place.tcl"
-}
-eval $body
+# The flow's own files, so that the probe finds the nets that the flow does and cuts their guides
+# as the flow does.
+source $::env(FLOW_DIR)/trunk_nets.tcl
+source $::env(FLOW_DIR)/trunk_guides.tcl
 
 set keep [dict create]
 foreach net [trunk_nets] {
@@ -89,48 +85,7 @@ if {[info exists ::env(PROBE_PAD)] && $::env(PROBE_PAD)} {
 }
 
 if {[info exists ::env(PROBE_GUIDES)] && $::env(PROBE_GUIDES)} {
-  # reach per layer in nm along x and y, as the compliance report derives it for ASAP7
-  set reach {M1 {0 37} M2 {46 37} M3 {46 92} M4 {129 92} M5 {129 175}}
-  set top [[[ord::get_db_tech] findLayer M6] getRoutingLevel]
-  set cut 0
-  foreach net [trunk_nets] {
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set box [$iterm getBBox]
-      lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-    foreach bterm [$net getBTerms] {
-      set box [$bterm getBBox]
-      lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-    foreach guide [$net getGuides] {
-      set layer [$guide getLayer]
-      set level [$layer getRoutingLevel]
-      if {$level == 0 || $level >= $top} continue
-      set box [$guide getBox]
-      lassign [dict get $reach [$layer getName]] reach_x reach_y
-      set hits {}
-      foreach pin $pins {
-        lassign $pin x0 y0 x1 y1
-        if {$x0 < [$box xMax] && $x1 > [$box xMin] && $y0 < [$box yMax] && $y1 > [$box yMin]} {
-          lappend hits $pin
-        }
-      }
-      if {![llength $hits]} continue
-      set x0 [expr {max([$box xMin], [tcl::mathfunc::min {*}[lmap pin $hits {lindex $pin 0}]] - $reach_x - 60)}]
-      set y0 [expr {max([$box yMin], [tcl::mathfunc::min {*}[lmap pin $hits {lindex $pin 1}]] - $reach_y - 60)}]
-      set x1 [expr {min([$box xMax], [tcl::mathfunc::max {*}[lmap pin $hits {lindex $pin 2}]] + $reach_x + 60)}]
-      set y1 [expr {min([$box yMax], [tcl::mathfunc::max {*}[lmap pin $hits {lindex $pin 3}]] + $reach_y + 60)}]
-      set via_layer [$guide getViaLayer]
-      set congested [$guide isCongested]
-      set to_term [$guide isConnectedToTerm]
-      odb::dbGuide_destroy $guide
-      set new [odb::dbGuide_create $net $layer $via_layer [odb::Rect x $x0 $y0 $x1 $y1] $congested]
-      $new setIsConnectedToTerm $to_term
-      incr cut
-    }
-  }
-  utl::info FLW 938 "Trunk route probe: $cut guides below M6 cut to their pins."
+  cut_trunk_guides
 }
 
 detailed_route -output_drc $::env(OUT_DIR)/drc.rpt -verbose 1

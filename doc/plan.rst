@@ -579,3 +579,14 @@ has both tracks clear, fixes it there and legalizes the other cells around it
 (``flow/trunk_place.tcl``). The stack ends on M6, so the reserved M7 tracks do
 not constrain it. The clock ports must sit on an M4 track whose M6 track is
 clear in the same way.
+
+The global route still gives a trunk net every layer from M1 to M5 over the
+whole routing cell of each of its pins, a square of 0.57 um, and the detailed
+router runs the last stretch of the net into that cell on M2 or M4 as readily
+as on M6 (run r17). Before it writes its database, the global route stage
+therefore cuts each guide of a trunk net below M6 to the outline of the net's
+pins inside it, grown by the reach of the guide's layer from the table above
+and 60 nm more for the via metal (``flow/trunk_guides.tcl``). The router may
+still leave a guide where it finds that cheaper, so this lowers the trunk
+wire off M6 and M7 without removing it: on the flow's detailed route from
+167.962 um in run r17 to 141.433 um in run r18.

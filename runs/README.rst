@@ -251,9 +251,22 @@ the tool.
      - 33,785 after the first pass, 0 after the sixth, as r14 and r15
      - 25,946 um\ :sup:`2` (global route stage)
 
+   * - r18
+     - r17's build folder at commit d502c05: the trunk nets' guides below M6
+       cut to their pins at the end of the global route stage
+     - flow's detailed route; compliance report on it: 141.433 um of trunk
+       wire off M6 and M7 (r17: 167.962); clock report after routing:
+       insertion 329.0 ps and skew 49.8 ps at SS; no ECO
+     - +0.01 (global route stage, estimate)
+     - 0
+     - +6.08 (global route stage, estimate)
+     - 0 (44 after the first route)
+     - 33,754 after the first pass, 0 after the sixth
+     - 25,946 um\ :sup:`2` (global route stage)
+
 Records: ``r1_trial_placement.rst``, ``r2_outline.rst``, ``r3_ci.rst``,
 ``r4_clock_tree.rst``, ``r5_route.rst``, ``r6_macro_clocks.rst``,
 ``r7_route.rst``, ``r8_clock_gates.rst`` (r8 and r9), ``r10_htree.rst``,
 ``r11_tracker32.rst``, ``r11_route.rst``, ``r12_routability.rst``,
 ``r13_trunk_rule.rst``, ``r14_release.rst``, ``r15_release.rst``,
-``r16_wire_model.rst``, ``r17_trunk_access.rst``.
+``r16_wire_model.rst``, ``r17_trunk_access.rst``, ``r18_trunk_guides.rst``.

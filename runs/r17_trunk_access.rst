@@ -125,11 +125,14 @@ on each side and legalizes the other cells around them; with
   shapes (M2 13.7, M3 52.2, M4 110.1, M5 78.3 um), 10% less than the same
   nets with the global route's guides; on the leaf-level nets 70.5 um instead
   of 89.0. The guides shape part of the access, and the router leaves them
-  where it finds that cheaper.
+  where it finds that cheaper. The figure was made with the cut written into
+  the probe; commit d502c05 moved it to ``flow/trunk_guides.tcl``, which the
+  probe now sources, and the probe run again from that commit gave the same
+  list of shapes:
 
   .. code-block:: text
 
-     [INFO FLW-0938] Trunk route probe: 2714 guides below M6 cut to their pins.
+     [INFO FLW-0938] 2714 guides below M6 on 75 trunk nets cut to their pins.
      clock trunk wires off M6 and M7             254.247 um         0  FAIL
 
 These probes are the third attempt on the trunk layers, after the trunk

@@ -412,9 +412,9 @@ Floorplan
    * - southwest strip
      - register port logic, the crossing, reset synchronizers, clock root, scan ports
    * - south band
-     - two bank pairs: ray0 (MY), channel, hit0 (R0), then ray1 (MY), channel,
-       hit1 (R0), pins facing a 14 um channel that holds the bank logic, with
-       another 14 um channel between the two pairs
+     - two bank pairs: ray0 (MY), pin channel, hit0 (R0), then ray1 (MY), pin
+       channel, hit1 (R0), each pair's pins facing a 21 um channel that holds its
+       bank logic; hit0 and ray1 abut at their pinless faces
    * - south-east
      - the four index macros in two stacks of two, back to back with hit1, pins
        facing one channel
@@ -427,9 +427,61 @@ Floorplan
        column with pins west; the memory interface in a 16 um strip between
        them and the east edge
 
-Macro pins are all on M4 at each macro's left edge. The read data pins of a
+Macro pins are all on M4 at each macro's left edge (the right edge when mirrored). The read data pins of a
 256x256 macro are its lower 37 um and its address and control pins the top
 5 um, next to the north band. Signals may cross macros on M5 to M7.
+
+Bank row
+~~~~~~~~
+
+Each 256x256 macro is 33.25 x 84 um and has 523 signal pins on M4 on one face:
+``rd_out`` at a 0.144 um pitch over its lower 37 um, ``wd_in`` at the same
+pitch from 39.7 to 76.5 um, and address, write enable, chip enable and clock in
+its top 4.3 um. It blocks M1 to M4, so over a macro a signal can run north and
+south on M5 and M7 but east and west only on M6, which also carries the supply
+straps and the clock trunk.
+
+In release 1.0 the row was ray0, channel, hit0, channel, ray1, channel, hit1,
+each channel 14 um. The two pin channels took both facing macros' pins, 1,046
+in each, and the middle channel had no pin on either face: its 14 x 84 um held
+cells whose nets could leave only across a macro or by its north mouth, up to
+84 um away. On release run r15 the worst slew nets ran from there: one
+connection of 36 um between a buffer in the middle channel and one at hit0's
+pins crossed ``banks[0].hit_macro`` and was routed 273 um round it (run r16).
+
+The row is now ray0 (MY), pin channel, hit0 (R0), ray1 (MY), pin channel, hit1
+(R0): hit0 and ray1 abut at their pinless faces, so the middle channel is gone,
+and its 14 um widen the two pin channels from 14 to 21 um. The outline and the
+west strip (22 um) stay, and the index stacks still abut hit1. What each pin
+channel has to hold:
+
+- pins: 1,046 on M4, two for every three M4 tracks over the data pins, so the
+  M4 tracks near both faces go to pin escapes and the channel's cells reach
+  their pins from M2, M3 and M5;
+- logic: the bank logic, ``banks[i].bank``, 2,302 cells and 221 um\ :sup:`2`
+  with 9 flops at synthesis (run r19); the registers that its nets serve stand
+  in the shader pipeline and the traversal intake in the north band, so its
+  nets leave by the channel's north mouth or climb to M5 and M7 over the
+  macros beside it;
+- room: a 21 um channel holds 1,764 um\ :sup:`2`, eight times the bank logic,
+  so that repair and hold buffers on the bank nets find sites beside their
+  pins and the channel's M2 and M3 are not filled by cells of other units.
+
+A net that joins the two pin channels now crosses 66.5 um of macros on M6,
+where release 1.0's crossed 33.25 um from the middle channel; no unit has pins
+in both channels, and run r19 judges how many such nets the placer makes.
+
+Slew margin of the global route stage. The stage's ``repair_design`` works on
+the global route's estimate. On release run r15 a net that it had left within
+its 25% margin, at 240 ps or less, read 349.1 ps extracted at SS
+(``banks[1].bank/_2320_/B1``, behind a placement buffer), a ratio of 1.45 of
+extracted to estimated slew; run r7's extracted slews were up to 115 ps over
+the 320 ps limit where the estimate read under it, a ratio of 1.36 at least.
+To keep 1.45 times the estimate within 320 ps the estimate must stay under
+220 ps, a margin of 31%; the stage uses 35%. The ratio comes from one net, and
+r15's extracted figure was read after its ECO, which may have rerouted that
+net: run r19 measures the ratio again on the flow's detailed route, before any
+ECO.
 
 Clocking, scan and power
 ------------------------

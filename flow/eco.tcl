@@ -621,6 +621,12 @@ step "incremental global route ended"
 record_figures "ECO repair, not yet routed"
 step "report after repair"
 
+# The trunk nets' guides below M6 cut to their pins, as in the global route stage, for the ECO's
+# detailed route of any trunk net whose wires it rerouted (on release run r15 the ECO's routes
+# added about 47 um of trunk wire off M6 and M7); trunk_guides.tcl says why.
+source $::env(FLOW_DIR)/trunk_guides.tcl
+cut_trunk_guides
+
 write_db $results/5_eco_unrouted.odb
 write_sdc -no_timestamp $results/5_route_eco.sdc
 step "database written"

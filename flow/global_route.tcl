@@ -100,10 +100,13 @@ if {$start eq "route"} {
 }
 
 if {$start eq "setup"} {
-  # Run r7's extracted slews at SS were up to 115 ps over the 320 ps limit on 1,752 pins where the
-  # global-route estimate had none, so the repair keeps a margin.
+  # Extracted slew runs above this stage's global-route estimate: run r7's extracted slews at SS were
+  # up to 115 ps over the 320 ps limit on 1,752 pins where the estimate had none, and on release run
+  # r15 a net that this repair had left at 240 ps or less (a 25% margin) read 349 ps extracted, a
+  # ratio of 1.45. A margin of 35% keeps 1.45 times the estimate within the limit with 5% to spare
+  # (the plan's Bank row gives the derivation), so that the ECO has no slew left to repair.
   start_changes
-  repair_design -slew_margin 25 -cap_margin 10 -verbose
+  repair_design -slew_margin 35 -cap_margin 10 -verbose
   route_changes $reports/5_1_grt_congestion_repair_design.rpt
   estimate_parasitics -global_routing
   start_changes

@@ -61,27 +61,32 @@ if {[llength $banks] != 4 || [llength $index] != 5 || [llength $fields] != 2} {
   utl::error FLW 910 "Expected 4 fakeram7_256x256, 5 fakeregfile_128x64 and 2 fakeregfile_64x64 macros."
 }
 
-# south band: ray0 (pins east), channel, hit0 (pins west), then the same for bank 1. The two
-# pairs stand a channel apart too, so that no repair buffer lands deep inside a 70 um block.
+# south band: ray0 (pins east), pin channel, hit0 (pins west), then ray1 (pins east), pin channel,
+# hit1 (pins west). hit0's east face and ray1's west face have no pins and abut: a channel between
+# them could only take cells whose nets leave it across an SRAM or by its north mouth (release run
+# r15's worst slew nets ran from there). The 14 um that it took widens the two pin channels, each of
+# which serves both facing SRAMs' pins and the bank registers behind them (the plan's Bank row says
+# how they are sized).
 lassign [size_of fakeram7_256x256] sram_width
-set channel 14.0
+set pin_channel 21.0
 set west_strip 22.0
 set x [expr {$core_left + $west_strip}]
 foreach bank {0 1} {
   place [pick $banks "bank\\D*$bank" ray] $x $core_bottom MY
-  set x [expr {$x + $sram_width + $channel}]
+  set x [expr {$x + $sram_width + $pin_channel}]
   place [pick $banks "bank\\D*$bank" hit] $x $core_bottom R0
-  set x [expr {$x + $sram_width + ($bank == 0 ? $channel : 0)}]
+  set x [expr {$x + $sram_width}]
 }
 
 # south-east: two stacks of two index macros around one channel
+set index_channel 14.0
 lassign [size_of fakeregfile_128x64] regfile_width index_height
 set stacks [lmap pair $index {if {[regexp -nocase park [lindex $pair 0]]} continue; lindex $pair 0}]
 if {[llength $stacks] != 4} {
   utl::error FLW 912 "Expected four index macros besides the park macro: $stacks"
 }
 set west_stack [expr {$x}]
-set east_stack [expr {$x + $regfile_width + $channel}]
+set east_stack [expr {$x + $regfile_width + $index_channel}]
 place [lindex $stacks 0] $west_stack $core_bottom MY
 place [lindex $stacks 1] $west_stack [expr {$core_bottom + $index_height}] MY
 place [lindex $stacks 2] $east_stack $core_bottom R0

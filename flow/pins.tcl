@@ -58,7 +58,9 @@ proc place_group {bases edge layer start pitch} {
 }
 
 # southwest corner: clocks, resets and the register port
-place_group {core_clk core_rst_n reg_clk reg_rst_n} west M4 3.0 1.92
+# core_clk starts at 3.6 um: at 3.0 um (release run r15) its M4 pin lay under the first M6 strap pair
+# (2.673 to 3.345 um), so its stack ran past the pin-access bound to the first free M6 track.
+place_group {core_clk core_rst_n reg_clk reg_rst_n} west M4 3.6 1.92
 place_group {csr_req csr_ack csr_write csr_addr csr_wdata csr_rdata} west M4 12.0 0.48
 
 # south, beside the southwest corner: scan

@@ -91,7 +91,8 @@ min = 200
 figure = "bench_held_launch_cycles"
 max = 12
 
-# outline at RTL freeze: 264 x 198 um, 4:3 at 52% starting utilization
+# outline at the RTL freeze with 32 tracker entries: 260 x 195 um, 4:3 at 52%
+# starting utilization
 [[goal]]
 figure = "die_area_um2"
-max = 52272
+max = 50700

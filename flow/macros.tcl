@@ -65,7 +65,7 @@ if {[llength $banks] != 4 || [llength $index] != 5 || [llength $fields] != 2} {
 # hit1 (pins west). hit0's east face and ray1's west face have no pins and abut: a channel between
 # them could only take cells whose nets leave it across an SRAM or by its north mouth (release run
 # r15's worst slew nets ran from there). The 14 um that it took widens the two pin channels, each of
-# which serves both facing SRAMs' pins and the bank registers behind them (the plan's Bank row says
+# which serves both facing SRAMs' pins and the bank logic behind them (the plan's Bank row says
 # how they are sized).
 lassign [size_of fakeram7_256x256] sram_width
 set pin_channel 21.0
@@ -76,6 +76,19 @@ foreach bank {0 1} {
   set x [expr {$x + $sram_width + $pin_channel}]
   place [pick $banks "bank\\D*$bank" hit] $x $core_bottom R0
   set x [expr {$x + $sram_width}]
+}
+
+# Each pin channel is open to the bank logic at its faces but would take cells of every unit at
+# the block's density, and their nets could leave only by the north mouth or over an SRAM. A
+# partial blockage holds global placement there to 30% (the plan's Bank row); detailed placement
+# ignores it, so repair and hold buffers still land beside the pins.
+set channel_density 30
+foreach bank {0 1} {
+  set ray [[ord::get_db_block] findInst [pick $banks "bank\\D*$bank" ray]]
+  set hit [[ord::get_db_block] findInst [pick $banks "bank\\D*$bank" hit]]
+  set blockage [odb::dbBlockage_create $block [[$ray getBBox] xMax] [[$ray getBBox] yMin] \
+    [[$hit getBBox] xMin] [[$hit getBBox] yMax]]
+  $blockage setMaxDensity $channel_density
 }
 
 # south-east: two stacks of two index macros around one channel

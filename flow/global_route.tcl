@@ -53,6 +53,19 @@ proc route_changes {report} {
 if {$start eq "route"} {
   load_stage $results/4_cts.odb
 
+  # The tree builder's own rules (CTS_NDR_*, double spacing on its tap nets) off. On run r21 the
+  # first route stopped with GRT-0229, an edge's usage wrapped below zero (65447 of 3400) beside
+  # such nets; without them it routes. The trunk's own rule stays.
+  set freed 0
+  foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [string match CTS_NDR* [$rule getName]]} {
+      $net setNonDefaultRule NULL
+      incr freed
+    }
+  }
+  utl::info FLW 939 "The tree builder's rule taken off $freed clock nets."
+
   # Input ports that reach anything but a buffer get one. The scan stitching connects scan_in[4]
   # and scan_in[7] to their first flops directly, after the flow has buffered the ports.
   foreach bterm [[ord::get_db_block] getBTerms] {

@@ -5,8 +5,10 @@ The plan was reviewed against the requirements before design work, by working
 concrete cases through it. Each row below is a fault that was shown with a
 failing case, the fix taken into the plan, and the test or run that covers it.
 The rows from R-1 on came later: R-1 to R-4 from a second reading of the plan
-and the requirements, and the others from the protocol models, the testbench
-and the flow runs.
+and the requirements, R-9 to R-12 from a review of the redesigned bank row
+that read only the requirements, the changed plan section and the macro's
+abstract, and the others from the protocol models, the testbench and the flow
+runs.
 
 .. list-table::
    :header-rows: 1
@@ -201,3 +203,45 @@ and the flow runs.
      - medium
      - A 14 um channel between the two bank pairs.
      - Every placement run (detailed placement legal, no padding violation).
+       The bank row of release 1.1 abuts hit0 and ray1 again (plan, Bank
+       row), which every legalization allows with its displacement limit of
+       2000 x 400 um. Run r22's legalizations were legal, and one buffer moved
+       31.1 um in the global route stage.
+   * - R-9
+     - Widening the pin channels to 21 um kept no other unit out of them: run
+       r19's global placement put 448 and 555 um\ :sup:`2` of cells into the
+       two channels, of which only 177 and 153 um\ :sup:`2` were their own
+       bank logic, and their nets could leave only by the north mouth or over
+       a macro.
+     - high
+     - A partial placement blockage of 30% over each pin channel.
+     - Run r20's global placement: 174 and 150 um\ :sup:`2` in the channels,
+       of which 90 and 21 um\ :sup:`2` from other units (``runs/r19_bank_row.rst``).
+   * - R-10
+     - A net joining the two pin channels crosses 66.5 um of abutted macros
+       with no site for a repeater, and on run r16 such a crossing was routed
+       7.5 times its length round the macros.
+     - medium
+     - Such a net is a placement fault, and the plan says so; the partial
+       blockages keep other units' cells, which made these nets on r19, out
+       of the channels.
+     - Run r22 (``runs/r22_release.rst``): four placement buffer nets of 100
+       to 140 um still cross the row and hold most of its 31 slew violations
+       before the ECO. Open.
+   * - R-11
+     - The global route stage's 35% slew margin rested on a ratio of 1.45
+       that is only a lower bound, since r15's estimate of that net was not
+       kept; had the estimate been under 208 ps, the margin would not have
+       covered it.
+     - medium
+     - The plan states the ratio as a lower bound and keeps the ECO's repair
+       on extracted parasitics as the step that closes slew.
+     - Run r22: median ratio 1.01, 95th percentile 1.19, highest 2.10 over
+       26,539 pins; up to 3 on the crossing nets (``scripts/slew_ratio.tcl``).
+   * - R-12
+     - The plan gave the macros' control pin band as 4.3 um in one place and
+       5 um in another; ``addr_in[0]`` starts at 79.44 um, 4.56 um from the top.
+     - low
+     - 4.56 um in both places.
+     - Read from the macro's abstract.
+

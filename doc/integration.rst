@@ -408,6 +408,15 @@ and a Liberty model without one port.
      - checksums of the files above
      - checked
 
+The netlist's read-back lists every driver without a load. There are two
+kinds, and neither is a cell without a function. The 192 inputs
+``mem_rsp_data[255:64]`` are read by nothing, since the block keeps only bytes
+0 to 7 of each 32-byte record (the interface, launch fields), so the memory
+side can leave them undriven or tie them. The rest are the clock tree's dummy
+loads (``clkload*``, buffers and inverters whose outputs are open), which the
+tree builder adds to balance the capacitance of its branches: 53 of them on
+run r22's clock tree, so 245 in all there, and 247 on release run r15.
+
 Each Liberty model is written in an OpenSTA session of its own with one corner
 loaded, from the mode's constraints without ``set_driving_cell``, so that
 neither another corner's clock-to-output nor the clock port's driver is counted

@@ -429,59 +429,86 @@ Floorplan
 
 Macro pins are all on M4 at each macro's left edge (the right edge when mirrored). The read data pins of a
 256x256 macro are its lower 37 um and its address and control pins the top
-5 um, next to the north band. Signals may cross macros on M5 to M7.
+4.56 um, next to the north band. Signals may cross macros on M5 to M7.
 
 Bank row
 ~~~~~~~~
 
 Each 256x256 macro is 33.25 x 84 um and has 523 signal pins on M4 on one face:
-``rd_out`` at a 0.144 um pitch over its lower 37 um, ``wd_in`` at the same
+``rd_out`` at a 0.144 um pitch from 0.05 to 36.8 um, ``wd_in`` at the same
 pitch from 39.7 to 76.5 um, and address, write enable, chip enable and clock in
-its top 4.3 um. It blocks M1 to M4, so over a macro a signal can run north and
-south on M5 and M7 but east and west only on M6, which also carries the supply
-straps and the clock trunk.
+its top 4.56 um (from 79.44 um). It blocks M1 to M4, so over a macro a signal
+can run north and south on M5 and M7 but east and west only on M6, which also
+carries the supply straps and the clock trunk.
 
 In release 1.0 the row was ray0, channel, hit0, channel, ray1, channel, hit1,
 each channel 14 um. The two pin channels took both facing macros' pins, 1,046
-in each, and the middle channel had no pin on either face: its 14 x 84 um held
+in each, and the middle channel had no pin on either face. Its 14 x 84 um held
 cells whose nets could leave only across a macro or by its north mouth, up to
-84 um away. On release run r15 the worst slew nets ran from there: one
+84 um away. On release run r15 the worst slew nets ran from there. One
 connection of 36 um between a buffer in the middle channel and one at hit0's
 pins crossed ``banks[0].hit_macro`` and was routed 273 um round it (run r16).
 
 The row is now ray0 (MY), pin channel, hit0 (R0), ray1 (MY), pin channel, hit1
-(R0): hit0 and ray1 abut at their pinless faces, so the middle channel is gone,
+(R0). hit0 and ray1 abut at their pinless faces, so the middle channel is gone,
 and its 14 um widen the two pin channels from 14 to 21 um. The outline and the
-west strip (22 um) stay, and the index stacks still abut hit1. What each pin
-channel has to hold:
+west strip (22 um) stay, and the index stacks still abut hit1. Each pin channel
+has to hold the following.
 
-- pins: 1,046 on M4, two for every three M4 tracks over the data pins, so the
+- Pins. 1,046 on M4, two for every three M4 tracks over the data pins, so the
   M4 tracks near both faces go to pin escapes and the channel's cells reach
-  their pins from M2, M3 and M5;
-- logic: the bank logic, ``banks[i].bank``, 2,302 cells and 221 um\ :sup:`2`
-  with 9 flops at synthesis (run r19); the registers that its nets serve stand
-  in the shader pipeline and the traversal intake in the north band, so its
-  nets leave by the channel's north mouth or climb to M5 and M7 over the
-  macros beside it;
-- room: a 21 um channel holds 1,764 um\ :sup:`2`, eight times the bank logic,
-  so that repair and hold buffers on the bank nets find sites beside their
-  pins and the channel's M2 and M3 are not filled by cells of other units.
+  their pins from M2, M3 and M5.
+- Logic. The bank logic (``banks[i].bank``) has 2,302 cells and 221
+  um\ :sup:`2` with 9 flops at synthesis. The registers that its nets serve
+  stand in the shader pipeline and the traversal intake in the north band, so
+  its nets leave by the channel's north mouth or climb to M5 and M7 over the
+  macros beside it.
+- Room. A 21 um channel has 1,764 um\ :sup:`2` of sites, so that repair and
+  hold buffers on the bank nets find sites beside their pins.
 
-A net that joins the two pin channels now crosses 66.5 um of macros on M6,
-where release 1.0's crossed 33.25 um from the middle channel; no unit has pins
-in both channels, and run r19 judges how many such nets the placer makes.
+Width alone does not keep other units out. Run r19 (this row without any
+blockage, stopped after global placement) put 448 um\ :sup:`2` of cells into
+channel 0 and 555 um\ :sup:`2` into channel 1, and only 177 and
+153 um\ :sup:`2` of them were the channel's own bank logic. Channel 0 also held
+150 um\ :sup:`2` of the shader pipeline and 46 um\ :sup:`2` of bank 1's
+logic, and channel 1 held 326 um\ :sup:`2` of the second record address
+slot. Each pin channel therefore carries a partial placement blockage of 30%.
+At the placement density of 0.55 that leaves global placement about
+290 um\ :sup:`2` in each channel, which is the bank logic with a third to
+spare. Detailed placement does not read the blockage, so the repairs can still
+put buffers beside the pins.
+
+A net that joins the two pin channels crosses 66.5 um of macros on M6 with no
+site for a repeater on the way, and the router may send it round the macros as
+it did on r16. Such a net is a fault of the placement, not a figure to accept.
+
+Run r22 built this row to the ECO. Its global route had no overflow from the
+first route on (r15: 44), and its detailed route had 31 slew violations before
+the ECO against r15's 64. The ones left are on a few placement buffers whose
+nets still cross the row east and west, 100 to 140 um long, with bank 1's
+logic partly in channel 0 and the west strip. Placement regions that would
+hold each bank's logic on its own side stopped global placement with
+GPL-0305 in both forms tried, so keeping those nets short is still open.
 
 Slew margin of the global route stage. The stage's ``repair_design`` works on
 the global route's estimate. On release run r15 a net that it had left within
 its 25% margin, at 240 ps or less, read 349.1 ps extracted at SS
-(``banks[1].bank/_2320_/B1``, behind a placement buffer), a ratio of 1.45 of
-extracted to estimated slew; run r7's extracted slews were up to 115 ps over
-the 320 ps limit where the estimate read under it, a ratio of 1.36 at least.
-To keep 1.45 times the estimate within 320 ps the estimate must stay under
-220 ps, a margin of 31%; the stage uses 35%. The ratio comes from one net, and
-r15's extracted figure was read after its ECO, which may have rerouted that
-net: run r19 measures the ratio again on the flow's detailed route, before any
-ECO.
+(``banks[1].bank/_2320_/B1``, behind a placement buffer), so its ratio of
+extracted to estimated slew was at least 1.45. Run r7's extracted slews were up
+to 115 ps over the 320 ps limit where the estimate read under it, a ratio of
+at least 1.36. To keep 1.45 times the estimate within 320 ps the estimate must
+stay under 220 ps, a margin of 31%, and the stage uses 35%. Both ratios are
+lower bounds, since r15's estimate of that net was not kept, and a net that
+the router sends round a macro has a ratio that no fixed margin covers. The
+margin therefore only limits what the ECO's repair on extracted parasitics has
+to do, and that repair stays the step that closes slew.
+``scripts/slew_ratio.tcl`` lists the slews of 100 ps and more on the global
+route's estimate and on the extracted detailed route, and
+``scripts/slew_ratio.py`` gives the ratio pin by pin. On run r22 the median
+ratio over the 26,539 pins at 150 ps or more on the estimate was 1.01, the
+95th percentile 1.19 and the highest 2.10, which the 35% margin covers; the
+pins over the limit after extraction were on the crossing nets above, at
+ratios up to 3.
 
 Clocking, scan and power
 ------------------------
@@ -641,4 +668,10 @@ pins inside it, grown by the reach of the guide's layer from the table above
 and 60 nm more for the via metal (``flow/trunk_guides.tcl``). The router may
 still leave a guide where it finds that cheaper, so this lowers the trunk
 wire off M6 and M7 without removing it: on the flow's detailed route from
-167.962 um in run r17 to 141.433 um in run r18.
+167.962 um in run r17 to 141.433 um in run r18. The ECO stage cuts the guides
+in the same way before its own route sessions, since on release run r15 its
+routes added about 47 um.
+
+The ``core_clk`` port at 3.0 um from the die's south edge lay under the first
+M6 strap pair (2.673 to 3.345 um), so its stack had to run up to the first
+free M6 track, past the bound. The clock and reset ports now start at 3.6 um.

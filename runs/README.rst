@@ -264,9 +264,58 @@ the tool.
      - 33,754 after the first pass, 0 after the sixth
      - 25,946 um\ :sup:`2` (global route stage)
 
+   * - r19
+     - commit f12c6ec from a clean checkout: hit0 and ray1 abut, 21 um pin
+       channels, 35% slew margin at global route, ECO guide cut, ``core_clk``
+       at 3.6 um
+     - global placement, stopped by hand (other units filled the channels)
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - 448 and 555 um\ :sup:`2` of cells in the two pin channels
+   * - r20
+     - commit 4701262: r19 with a partial blockage of 30% over each pin
+       channel
+     - detailed placement, stopped with DPL-0033 (end caps under the
+       blockages)
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - 174 and 150 um\ :sup:`2` of cells in the pin channels
+   * - r21
+     - commit 3a652d3: r20 with the blockages removed after global placement
+     - global route stage, first route stopped with GRT-0229 (the tree
+       builder's rules); the stage run again on its clock-tree database at
+       commit 8f9b42e, without those rules, to its end
+     - +0.10 (global route stage, estimate; -61.13 after the first route)
+     - 0
+     - +5.60 (global route stage, estimate)
+     - 0 after the first route and after the final route
+     - not routed
+     - 3,112 hold buffers at the end of the stage (r13: 810)
+
+   * - r22
+     - commit 8f9b42e from a clean checkout: r21 with the tree builder's
+       rules taken off before the first route; the release 1.1 candidate
+     - ECO second round (stopped with the working session); after the first
+       ECO round 28 slew violations at SS; compliance on the flow's detailed
+       route 136.330 um of trunk wire off M6 and M7
+     - -4.7 (extracted, after the first ECO round; -12.0 before the ECO)
+     - -0.01
+     - +3.2 (extracted, after the first ECO round; -22.4 before)
+     - 0 (0 after the first route)
+     - 33,977 after the first pass, 0 after the sixth
+     - 3,112 hold buffers in the global route stage, 1,104 cells in the
+       first ECO round
+
 Records: ``r1_trial_placement.rst``, ``r2_outline.rst``, ``r3_ci.rst``,
 ``r4_clock_tree.rst``, ``r5_route.rst``, ``r6_macro_clocks.rst``,
 ``r7_route.rst``, ``r8_clock_gates.rst`` (r8 and r9), ``r10_htree.rst``,
 ``r11_tracker32.rst``, ``r11_route.rst``, ``r12_routability.rst``,
 ``r13_trunk_rule.rst``, ``r14_release.rst``, ``r15_release.rst``,
-``r16_wire_model.rst``, ``r17_trunk_access.rst``, ``r18_trunk_guides.rst``.
+``r16_wire_model.rst``, ``r17_trunk_access.rst``, ``r18_trunk_guides.rst``,
+``r19_bank_row.rst`` (r19 to r21), ``r22_release.rst``.

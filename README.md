@@ -4,7 +4,11 @@ Llama-HOU is the hit-object and deferred-invoke unit of a ray-tracing shader cor
 
 <img src="runs/r15_route.png" width="480" alt="llama_hou after detailed routing and the two rounds of the post-route ECO, release run r15">
 
-**The block is not signed off.** The release run r15 (`runs/r15_release.rst`) built it with one `make signoff` from a clean checkout of commit 8e9dfec with an empty build folder, through every stage, the post-route ECO in two rounds, GDS, the whole sign-off run, the project's own checks and the hand-off views. Setup is now met at every corner (+5.8 ps at SS; r14: -4.5 ps), and the sign-off routing check finds no marker (r14: 18 M6 spacing markers beside the clock trunk). Hold, LVS, DRC outside the stock classes, the clock tree, IR drop and the goals are met as in r14. Two targets still miss, each listed in `signoff/pending` with its figure and cause: slew (25 pins over 320 ps at SS, r14: 47) and 214.7 um of clock trunk wire off M6 and M7 in the compliance report. `signoff run --release` on r15 (commit b93060a) gave SIGNOFF FAIL on the slew item alone, which a release does not allow open. Since r15 the flow has changed only in the global route stage, which now cuts the trunk nets' guides below M6 to their pins (commit d502c05); run r18 took that flow through the detailed route, and no release run of it has been made, so every layout figure here is r15's unless a row names another run.
+**The block is not signed off.** The delivered release is still release 1.0, run r15 (`runs/r15_release.rst`): one `make signoff` from a clean checkout of commit 8e9dfec with an empty build folder, through every stage, the post-route ECO in two rounds, GDS, the whole sign-off run, the project's own checks and the hand-off views. On it setup (+5.8 ps at SS), hold, LVS, DRC outside the stock classes, the clock tree, IR drop and the goals are met, and two targets miss, each listed in `signoff/pending` with its figure and cause: slew (25 pins over 320 ps at SS) and 214.7 um of clock trunk wire off M6 and M7 in the compliance report. `signoff run --release` on r15 (commit b93060a) gave SIGNOFF FAIL on the slew item alone.
+
+Release 1.1 is not made yet. Its flow (commit 8f9b42e) redesigns the bank row, where r15's worst slew nets ran: hit0 and ray1 now abut at their pinless faces, and the two pin channels are 21 um wide and held to 30% in global placement (`doc/plan.rst`, Bank row; review rows R-9 to R-12 in `doc/design_review.rst`). Its release run r22 (`runs/r22_release.rst`), from a clean checkout, reached the second ECO round before the working session ended: no overflow from the first global route on (r15: 44), 31 slew violations on the detailed route before the ECO (r15: 64) and 28 after the first ECO round (r15: 25), setup -4.7 ps and hold +3.2 ps after that round, and 136.330 um of trunk wire off M6 and M7 on the detailed route before the ECO (r15: 167.962 um at the same point in its repeat r17). Every layout figure below is r15's unless a row names another run.
+
+<img src="runs/r22_route.png" width="480" alt="llama_hou after the flow's detailed route of run r22, before the ECO, with the redesigned bank row">
 
 RTL freeze: the RTL in `rtl/` is frozen as of commit d360441, which set the tracker to 32 entries. A later RTL change needs a reason from a report, a review row or a failing test, named in its commit.
 
@@ -34,7 +38,7 @@ The bench, coverage and mutant figures come from the functional sign-off run of 
 | ports | a buffer at each port that switches | every switching port buffered | r15 sign-off | met |
 | clock pin slew | at most 60 ps at TT | 46.8 ps at worst; port registers within 32.0 ps of the mean at every corner | r15 sign-off | met |
 | placed instances | about 50,000 (the original estimate); the plan corrected to the 89,982 cells synthesized at 32 entries, with 10% for repair | 90,569 standard cells, at most 98,980 allowed | r15 | met against the corrected plan; the original estimate is not met |
-| outline | 4:3 at 52% starting utilization; die area at most 52,272 um2 | 260 x 195 um (50,700 um2), 52.6% at floorplan | r15 | met |
+| outline | 4:3 at 52% starting utilization; die area at most 50,700 um2 | 260 x 195 um (50,700 um2), 52.6% at floorplan | r15 | met |
 | SLVT share | at most 28% of instances | 1.84% (1,665 of 90,569 cells) | r15 | met |
 | core clock insertion and skew | at most 350 ps and 80 ps over registers and macro pins, SS to FF | routed and extracted: SS 329.6 ps and 49.7 ps, TT 275.1 and 47.7, FF 246.8 and 48.0 (`make clock-report`; r14: 330.1 and 49.9 at SS) | r15 | met |
 | macro clocks behind a gate | none | none | r15 | met |
@@ -53,10 +57,10 @@ Done:
 - The whole RTL at full size (`rtl/`), frozen, with the eleven macros behind wrappers and the project's own models of the three macro types (`models/`). The tracker size stands once, in `hou_pkg`, at 32 entries.
 - The self-checking testbench and reference model (`tb/`, directed cases in `tests/cases/`, `doc/verification.rst`), eleven runs that take the tracker size from the design and pass at 32, 40 and 56 entries, with the sustained workload giving the rate and latency figures above, and about 99% of lines and branches covered. The two surviving mutants are shown equivalent, with their arguments, in `doc/verification.rst`.
 - `make bench-assert`: every bench run with the RTL's assertions evaluated, including the tracker assertions for DR-1, DR-3 and DR-5, in CI, with its failing case on a tracker that skips the evictable check at use.
-- Constraints for both modes (`constraints/`), and the flow (`flow/`, `Makefile`): designed macro placement, pins by interface and side, the power grid with M8 supply pins and narrow M7 straps centred on the tracks between the reserved ones, routing obstructions on one M7 track in four, padding before every legalization, scan flops and eight chains stitched by placement in band order and, after the tree, again by clock leaf.
+- Constraints for both modes (`constraints/`), and the flow (`flow/`, `Makefile`): designed macro placement, with the bank row of release 1.1 (hit0 and ray1 abutting at their pinless faces, two 21 um pin channels held to 30% in global placement by partial blockages; the plan's Bank row), pins by interface and side, the power grid with M8 supply pins and narrow M7 straps centred on the tracks between the reserved ones, routing obstructions on one M7 track in four, padding before every legalization, scan flops and eight chains stitched by placement in band order and, after the tree, again by clock leaf.
 - The designed `core_clk` tree (`flow/clock_tree.tcl`, `flow/clock_balance.tcl`): root by the pin, an M6/M7 trunk to the die centre under its own routing rule (0.16 um on M6, minimum width with double spacing on M7), an H-tree of four quadrant and sixteen tap buffers over regions of equal register count, the tool's small trees below the taps, clock gates cloned to the leaf level and grown on a tree of their own from a second branch buffer, every group balanced by its mean latency, each macro on its own buffer fed from the level that brings it nearest the register mean, SLVT clock cells, and every clock net above the leaves routed on M6 and M7.
-- The project's own global route stage (`flow/global_route.tcl`): unbuffered input ports and `scan_en` buffered, trunk cells moved clear of the M5 and M6 straps and fixed, five congestion rounds, slew repair with a 25% margin, setup repair, hold repair in bulk rounds with the 6 ps margin that the plan derives, a fresh final route, setup repair on it and one more hold pass, and last the trunk nets' guides below M6 cut to their pins (`flow/trunk_guides.tcl`, since commit d502c05).
-- The post-route ECO stage (`flow/eco.tcl`, `make eco`, between the detailed route and the final stage, in three sessions so that the detailed router never shares memory with the timer): the routed database extracted in a session of its own and read for the slow and the fast corner, then, where setup, hold, slew or capacitance miss, slew repair with buffers of BUFx6f and up (the resizer has no wire estimate for the nets it makes there), setup repair by sizing and threshold voltage only to a 5 ps margin, hold in bulk rounds (the platform's hold buffer HB4xp67 where a pin is short by more than 15 ps and has setup slack to pay for it, BUFx2 elsewhere) and `repair_timing` for what is left, legalization with every unchanged cell locked, the wires of changed nets removed, incremental global route and detailed route in a session of its own (when the router stops on a pin without access, DRT-1231, that pin's net loses its wires too and a new session routes again, three at most; a route that ends with any violation stops the stage), antenna repair, fill, and a last extraction and report. Before its first router command the route session lays a patch of the rule's width over every clock trunk segment wider than its layer's default, since the router reads a routed database's segments at the default width and would otherwise keep only the default spacing from the 0.16 um trunk on M6. When the last report still finds a miss, a second round of the three sessions runs on the ECO's database. The detailed router's own database is kept as `5_route_pre_eco.odb`.
+- The project's own global route stage (`flow/global_route.tcl`): the tree builder's own routing rules taken off its tap nets (with them the router stopped on GRT-0229 in run r21), unbuffered input ports and `scan_en` buffered, trunk cells moved clear of the M5 and M6 straps and fixed, five congestion rounds, slew repair with a 35% margin derived in the plan (Bank row), setup repair, hold repair in bulk rounds with the 6 ps margin that the plan derives, a fresh final route, setup repair on it and one more hold pass, and last the trunk nets' guides below M6 cut to their pins (`flow/trunk_guides.tcl`, since commit d502c05).
+- The post-route ECO stage (`flow/eco.tcl`, `make eco`, between the detailed route and the final stage, in three sessions so that the detailed router never shares memory with the timer): the routed database extracted in a session of its own and read for the slow and the fast corner, then, where setup, hold, slew or capacitance miss, slew repair with buffers of BUFx6f and up (the resizer has no wire estimate for the nets it makes there), setup repair by sizing and threshold voltage only to a 5 ps margin, hold in bulk rounds (the platform's hold buffer HB4xp67 where a pin is short by more than 15 ps and has setup slack to pay for it, BUFx2 elsewhere) and `repair_timing` for what is left, legalization with every unchanged cell locked, the wires of changed nets removed, incremental global route and detailed route in a session of its own (when the router stops on a pin without access, DRT-1231, that pin's net loses its wires too and a new session routes again, three at most; a route that ends with any violation stops the stage), antenna repair, fill, and a last extraction and report. Before its route sessions the trunk nets' guides below M6 are cut to their pins, as in the global route stage. Before its first router command the route session lays a patch of the rule's width over every clock trunk segment wider than its layer's default, since the router reads a routed database's segments at the default width and would otherwise keep only the default spacing from the 0.16 um trunk on M6. When the last report still finds a miss, a second round of the three sessions runs on the ECO's database. The detailed router's own database is kept as `5_route_pre_eco.odb`.
 - The project's own checks, each seen to fail on its bad input (the `-bad` targets, together `make checks-bad`): `make check-floorplan` (floorplan and scan targets), `make check-layout` (SLVT share, and placed cells against the corrected plan with 10% for repair), `make clock-report` (insertion and skew over every `core_clk` sink, registers and macro clock pins, at SS, TT and FF, with the clock gate inputs shown apart, and no macro clock behind a gate), `make scan-shift` (every chain flushed in Icarus on the layout netlist), `make compliance` (clock-trunk wire by layer with the pin-access bound that the plan derives, shapes within the spacing of a reserved M7 track, padding) and `make xcheck` (four-state power-up run).
 - Hand-off views for the shader core (`make handoff`, `doc/integration.rst`): the GDS with its layer map, the netlist, a LEF abstract with the reserved M7 tracks open, Liberty models of both modes at SS, TT and FF, SPEF, constraints for integration, the published pin order and the compliance report. `make handoff-check` reads each view back with a tool that uses it and holds its ports to the RTL's. Built and read back on r7's and r11's databases, and on release runs r14's and r15's final databases: 17 files each time, every view read back with its 1,647 ports as in the RTL (`HANDOFF CHECK PASS: 17 passed, 0 failed`). `make signoff` builds and checks them after the sign-off run.
 - CI (`.ci/run`): lock, design, bench, mutants and coverage sign-off, the assertion bench and its failing case, the flow through global placement (without its timing-driven rounds) with its own stops, early sign-off on the placed database, and the floorplan and scan check with its failing case. Dry runs on fresh clones with an empty home passed all 8 steps: commit 6abf724 in 21.5 minutes, commits de56b7f and e64718b in about 20 minutes, and commit e2f74f1, each confined to 6 or 7 cores beside a place-and-route run; commit defe1a0 in 10 minutes on this machine, beside the ECO stage of run r13, and commit d7bda38 in 8.7 minutes on a new machine of the same kind, beside the first stages of release run r14; commit 8f0695e (the ECO route changes) in 10.3 minutes beside two sign-off runs; commit 8e9dfec (this release's flow) in 9.7 minutes beside release run r15's detailed route; on a new machine of the same kind, commit 6f717b7 in 8.1 minutes beside run r17's first stages, commit 1c4bae3 in 8.9 minutes beside run r18's global route, and commit 9beacb6 (the trunk guide cut) in 9.6 minutes beside a trunk route probe.
@@ -70,11 +74,14 @@ Done:
 - Run r16 (`runs/r16_wire_model.rst`): the ECO's design repair on three times the platform's wire RC, restarted from r15's detailed route; worse than r15 (23 slew pins, -13.8 ps after its first round, its second round stopped on EST-0104) and turned back.
 - Run r17 (`runs/r17_trunk_access.rst`): commit e968157 from a clean checkout on a new machine through the flow's detailed route in 1 h 32 min on 8 threads, with every figure read (global route stage +0.01 ps and +6.08 ps, detailed route 33,785 to 0 violations in six passes) equal to r14's and r15's; the compliance report on that route before the ECO, and the trunk nets routed alone by `scripts/trunk_route_probe.tcl`.
 - Run r18 (`runs/r18_trunk_guides.rst`): commit d502c05, the trunk nets' guides below M6 cut to their pins, through the flow's detailed route (six passes to zero violations, 57.7 minutes); trunk wire off M6 and M7 on that route 141.433 um against r17's 167.962, the clock report unchanged within 0.2 ps.
+- Runs r19 to r21 (`runs/r19_bank_row.rst`): the redesigned bank row from clean checkouts. r19's global placement showed that the wider channels took other units' cells (448 and 555 um2, against 177 and 153 um2 of the channels' own bank logic), so each pin channel got a partial placement blockage of 30%; r20 stopped in detailed placement on the end caps under those blockages (DPL-0004), which are now removed after global placement; r21 stopped in the global route stage's first route on GRT-0229, a router fault beside the tree builder's own routing rules, which the stage now takes off its tap nets.
+- Run r22 (`runs/r22_release.rst`): the release 1.1 candidate from a clean checkout of commit 8f9b42e, through the global route stage (no overflow, setup +0.10 ps and hold +5.60 ps on the estimate), the detailed route (six passes to zero violations, 78 minutes, 37.6 GB peak) and the first ECO round; stopped in the second round with the working session. `scripts/slew_ratio.tcl` and `scripts/slew_ratio.py` compare slew on the global route's estimate with the extracted route pin by pin: median ratio 1.01 over 26,539 pins, up to 3 on the nets that still cross the bank row.
 - Flow stages are redone when the content of their inputs changes (`scripts/stage_stamps.py`, below).
 
 Open:
-- Slew: 25 pins over 320 ps at SS on r15 (19 at TT and FF), worst 587.3 ps at `shader/_08377_/A2`. On the first ECO round's database 19 of them sat behind the ECO's own long-wire buffers (BUFx6f now, BUFx2 in r14) and 6 behind buffers of the global route stage. The ECO's design repair has no wire estimate for the nets it makes, so a buffer it places for a long wire still leaves a segment too long for it, and the second round cannot see what it splits. A global parasitics source for the new nets was tried on r14's database and turned back: with the global router's estimate the repair stopped on RSZ-0074, and with placement estimates 92,283 nets changed and would have lost their wires (`runs/r15_release.rst`). Run r16 (`runs/r16_wire_model.rst`) then gave the ECO's design repair a Steiner estimate of every net it makes or rewires, on three times the platform's wire RC (the ratio of extracted to estimated slew on r15's violators was 2.5 to 3.4): on r15's detailed route it placed 214 buffers of BUFx6f and up in the channels between the bank SRAMs with no slew left in its estimate, but routed it gave 23 slew violations and -13.8 ps of setup at SS, since the router sent the new nets across the SRAMs round the macros instead of over them (one 36 um connection routed 273 um), and its second round stopped on the tool's EST-0104. That change was turned back (commit e968157), so main's flow is r15's. This is the third attempt on these nets (r14's BUFx2 repair, r15's strong buffers, r16's wire model); what limits slew is the floorplan, nets between the bank SRAMs' channels that cross SRAMs blocking M1 to M4.
-- Trunk layers: 214.7 um of clock trunk wire off M6 and M7 in 1,162 shapes beyond the pin-access bound on r15 (r14: 200.4 um, r11: 183.0 um), short M2 to M5 jogs at the tree buffers' pins. Moving the trunk cells clear of the straps did not reduce it, and the wider M6 rule of r13 did not either. Run r17 (`runs/r17_trunk_access.rst`) read the flow's detailed route before the ECO for the first time: 167.962 um in 1,131 shapes, so the ECO's routes add about 47 um. Its probes routed the trunk nets alone, without the other 92,400 nets, and again with a free site beside each of the 469 trunk cells: 282.650 um both times, so neither crowding by other nets nor the neighbouring cells' pins is the cause. With the trunk nets' guides below M6 cut to their pins it read 254.247 um, 10% less. The global route stage now cuts those guides (commit d502c05): on the full detailed route of run r18 the figure fell from 167.962 to 141.433 um (`runs/r18_trunk_guides.rst`); the ECO, final stage and sign-off run have not yet run on that flow, so the release figure stays r15's 214.7 um. The cause found is the router's choice of layer for the last stretch into a pin's routing cell: the global route's guides give it M1 to M5 over the whole 0.57 um cell at each pin, and it runs the approach on M4 or M2 as readily as on M6. This makes three attempts on the trunk layers that missed (r11 straps, r13 rule, r17 probes) and one that lowered it (r18 guides). Not tried: straightening those stacks on the routed database as a scripted stage with the router's DRC check after it, and pre-routed access for the trunk pins; the `core_clk` port still sits under an M6 strap pair (moving the clock pins up by 0.6 um clears it; not made).
+- Release 1.1: one `make signoff` from a clean checkout of the current flow, run to its end with the release check. Run r22 reached the second ECO round in 3 h 10 min (synthesis to the clock tree 28 minutes, global route stage 23, detailed route and fill 78, first ECO round 61); with a second ECO round of about 43 minutes and r15's final stage, sign-off run, own checks and views (67 minutes), a whole run takes about 5 hours on this machine, within the 7 hours asked for, but more than a working session leaves after a day's changes.
+- Slew: 25 pins over 320 ps at SS on r15. Three repair settings of the ECO missed (r14's BUFx2, r15's strong buffers, r16's wire model) and showed that the floorplan limits it. The bank row is now redesigned (above), which halved the violations on the detailed route before the ECO (64 to 31) but left 28 after the first ECO round of r22. They sit on four placement buffer nets that run 100 to 140 um east and west across the bank row, at the height of the macros' upper half, where only M6 crosses them; their extracted slew is up to three times the global route's estimate, so no margin at that stage repairs them, and the ECO's design repair does not split them once extracted. Bank 1's logic still has cells in channel 0 and in the west strip. Placement regions for each bank's logic stopped global placement with GPL-0305 in both forms tried. Not tried: a layer range for such nets (this OpenROAD has no per-net layer range in the global router), buffering them on placement estimates before the route with a margin taken from their own ratio, and keeping the bank logic on its side by other means than a region.
+- Trunk layers: 214.7 um of clock trunk wire off M6 and M7 in 1,162 shapes beyond the pin-access bound on r15, short M2 to M5 jogs at the tree buffers' pins. Run r17 (`runs/r17_trunk_access.rst`) found the cause, the router's choice of layer for the last stretch into a pin's routing cell inside guides that give it M1 to M5. Cutting those guides to the pins in the global route stage took the detailed route's figure from 167.962 um (r17) to 141.433 um (r18), and r22, which also cuts them before the ECO's routes and has `core_clk` off the first M6 strap pair, read 136.330 um in 1,078 shapes on its detailed route; 423 of those shapes (35.356 um) lie inside a connected cell's outline. No ECO or sign-off run has measured that flow to its end. Not tried: pre-routed access (a via stack from each trunk pin to M6 laid before the detailed route), raising the buffer-to-buffer joins and the pieces that join no pin to M6, and straightening the stacks on the routed database as a scripted stage with the router's DRC check after it.
 - Routability changes (lower placement density, the six- and seven-pin AND-OR cells out of synthesis) were tried in r12 and turned back (`runs/r12_routability.rst`); the routes of r11, r13, r14 and r15 converged without them.
 - The design is about 1.8 times the original estimate of 50,000 instances at the smallest accepted tracker. `make check-layout` holds the placed count to the measured synthesis plus 10%.
 - The whole sign-off run's constraint audit traces each of the 1,447 ports alone in each of its six mode and corner sessions; it took most of r7's 2 h 9 min and r11's 56.5 minutes, and r14's and r15's whole runs took 27 and 35 minutes on this machine with 8 jobs. Nothing in the project's files sets this.

@@ -10,9 +10,11 @@ def read(path):
     with open(path) as file:
         for number, line in enumerate(file, 1):
             fields = line.split()
-            if len(fields) != 2:
+            try:
+                pin, slew = fields
+                slews[pin] = float(slew)
+            except ValueError:
                 sys.exit(f"{path}:{number}: unparsed line: {line.rstrip()}")
-            slews[fields[0]] = float(fields[1])
     return slews
 
 

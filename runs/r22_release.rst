@@ -193,7 +193,8 @@ zero violations, and the report:
 
 The second round started at 02:52:20. Its design repair found slew violations
 on 4 nets and inserted one buffer, so most of the 28 pins stay where they are,
-on the long nets across the bank row listed above.
+on the long nets across the bank row listed above. Its first route session
+stopped on DRT-1231 on the same pin as the first round's.
 
 Stopped
 -------

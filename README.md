@@ -63,7 +63,7 @@ Done:
 - The post-route ECO stage (`flow/eco.tcl`, `make eco`, between the detailed route and the final stage, in three sessions so that the detailed router never shares memory with the timer): the routed database extracted in a session of its own and read for the slow and the fast corner, then, where setup, hold, slew or capacitance miss, slew repair with buffers of BUFx6f and up (the resizer has no wire estimate for the nets it makes there), setup repair by sizing and threshold voltage only to a 5 ps margin, hold in bulk rounds (the platform's hold buffer HB4xp67 where a pin is short by more than 15 ps and has setup slack to pay for it, BUFx2 elsewhere) and `repair_timing` for what is left, legalization with every unchanged cell locked, the wires of changed nets removed, incremental global route and detailed route in a session of its own (when the router stops on a pin without access, DRT-1231, that pin's net loses its wires too and a new session routes again, three at most; a route that ends with any violation stops the stage), antenna repair, fill, and a last extraction and report. Before its route sessions the trunk nets' guides below M6 are cut to their pins, as in the global route stage. Before its first router command the route session lays a patch of the rule's width over every clock trunk segment wider than its layer's default, since the router reads a routed database's segments at the default width and would otherwise keep only the default spacing from the 0.16 um trunk on M6. When the last report still finds a miss, a second round of the three sessions runs on the ECO's database. The detailed router's own database is kept as `5_route_pre_eco.odb`.
 - The project's own checks, each seen to fail on its bad input (the `-bad` targets, together `make checks-bad`): `make check-floorplan` (floorplan and scan targets), `make check-layout` (SLVT share, and placed cells against the corrected plan with 10% for repair), `make clock-report` (insertion and skew over every `core_clk` sink, registers and macro clock pins, at SS, TT and FF, with the clock gate inputs shown apart, and no macro clock behind a gate), `make scan-shift` (every chain flushed in Icarus on the layout netlist), `make compliance` (clock-trunk wire by layer with the pin-access bound that the plan derives, shapes within the spacing of a reserved M7 track, padding) and `make xcheck` (four-state power-up run).
 - Hand-off views for the shader core (`make handoff`, `doc/integration.rst`): the GDS with its layer map, the netlist, a LEF abstract with the reserved M7 tracks open, Liberty models of both modes at SS, TT and FF, SPEF, constraints for integration, the published pin order and the compliance report. `make handoff-check` reads each view back with a tool that uses it and holds its ports to the RTL's. Built and read back on r7's and r11's databases, and on release runs r14's and r15's final databases: 17 files each time, every view read back with its 1,647 ports as in the RTL (`HANDOFF CHECK PASS: 17 passed, 0 failed`). `make signoff` builds and checks them after the sign-off run.
-- CI (`.ci/run`): lock, design, bench, mutants and coverage sign-off, the assertion bench and its failing case, the flow through global placement (without its timing-driven rounds) with its own stops, early sign-off on the placed database, and the floorplan and scan check with its failing case. Dry runs on fresh clones with an empty home passed all 8 steps: commit 6abf724 in 21.5 minutes, commits de56b7f and e64718b in about 20 minutes, and commit e2f74f1, each confined to 6 or 7 cores beside a place-and-route run; commit defe1a0 in 10 minutes on this machine, beside the ECO stage of run r13, and commit d7bda38 in 8.7 minutes on a new machine of the same kind, beside the first stages of release run r14; commit 8f0695e (the ECO route changes) in 10.3 minutes beside two sign-off runs; commit 8e9dfec (this release's flow) in 9.7 minutes beside release run r15's detailed route; on a new machine of the same kind, commit 6f717b7 in 8.1 minutes beside run r17's first stages, commit 1c4bae3 in 8.9 minutes beside run r18's global route, and commit 9beacb6 (the trunk guide cut) in 9.6 minutes beside a trunk route probe.
+- CI (`.ci/run`): lock, design, bench, mutants and coverage sign-off, the assertion bench and its failing case, the flow through global placement (without its timing-driven rounds) with its own stops, early sign-off on the placed database, and the floorplan and scan check with its failing case. Dry runs on fresh clones with an empty home passed all 8 steps: commit 6abf724 in 21.5 minutes, commits de56b7f and e64718b in about 20 minutes, and commit e2f74f1, each confined to 6 or 7 cores beside a place-and-route run; commit defe1a0 in 10 minutes on this machine, beside the ECO stage of run r13, and commit d7bda38 in 8.7 minutes on a new machine of the same kind, beside the first stages of release run r14; commit 8f0695e (the ECO route changes) in 10.3 minutes beside two sign-off runs; commit 8e9dfec (this release's flow) in 9.7 minutes beside release run r15's detailed route; on a new machine of the same kind, commit 6f717b7 in 8.1 minutes beside run r17's first stages, commit 1c4bae3 in 8.9 minutes beside run r18's global route, commit 9beacb6 (the trunk guide cut) in 9.6 minutes beside a trunk route probe; on another new machine of the same kind, commit 3a652d3 (the redesigned bank row) beside run r21's placement, and commit decb181 in 12.6 minutes beside run r22's ECO.
 - Run r7 (`runs/r7_route.rst`): the 40-entry RTL routed to GDS, with the whole sign-off run in both modes at SS, TT and FF made on it to its end.
 - Runs r8 and r10 (`runs/r8_clock_gates.rst`, `runs/r10_htree.rst`): the clock gates on a tree of their own, and the plan's H-tree.
 - Run r11 (`runs/r11_tracker32.rst`, `runs/r11_route.rst`): the 32-entry RTL through the clock tree, the global route stage (no overflow, 1,040 hold buffers against about 4,600 in r8) and the flow's detailed route to zero violations, then the final stage, GDS, the whole sign-off run and the own checks. The clock tree meets 350 ps and 80 ps after routing at SS, TT and FF, LVS is clean, IR drop is within 2.5% on both rails, and every scan chain shifts.
@@ -87,7 +87,7 @@ Open:
 - The whole sign-off run's constraint audit traces each of the 1,447 ports alone in each of its six mode and corner sessions; it took most of r7's 2 h 9 min and r11's 56.5 minutes, and r14's and r15's whole runs took 27 and 35 minutes on this machine with 8 jobs. Nothing in the project's files sets this.
 - Review item DR-7 (`doc/design_review.rst`) is closed by r11 and met again on r15 (329.6 ps and 49.7 ps at SS after routing, clock pin slew 46.8 ps at TT). DR-8 and R-7 have r15's static drop, 1.91% on VDD and 1.95% on VSS, the same as r11's and r14's.
 - Clock gating is explicit only: `hou_clock_gate` on the tracker's entry keys and lookup queue and on the configuration registers.
-- Runtime: r15's one `make signoff` from a clean checkout took 4 h 45 min on 8 threads: 2.8 minutes (synthesis), 1.6 (floorplan), 7.1 (global placement), 2.8 (rest of placement), 7.1 (clock tree), 14.0 (global route stage), 69.1 (detailed route and fill; peak 36.3 GB in r14), 113.2 (ECO stage: round one 72.1 with a route session stopped by DRT-1231, round two 41.0; each route session about 33 minutes at 36.4 GB peak), 5.8 (final stage), 35.1 (whole sign-off run) and 26 minutes for the own checks and the views. That is within the 7 hours asked for. CI's dry run took 9.6 minutes on commit 9beacb6.
+- Runtime: r15's one `make signoff` from a clean checkout took 4 h 45 min on 8 threads: 2.8 minutes (synthesis), 1.6 (floorplan), 7.1 (global placement), 2.8 (rest of placement), 7.1 (clock tree), 14.0 (global route stage), 69.1 (detailed route and fill; peak 36.3 GB in r14), 113.2 (ECO stage: round one 72.1 with a route session stopped by DRT-1231, round two 41.0; each route session about 33 minutes at 36.4 GB peak), 5.8 (final stage), 35.1 (whole sign-off run) and 26 minutes for the own checks and the views. That is within the 7 hours asked for. CI's dry run took 12.6 minutes on commit decb181, beside run r22's ECO.
 
 ## Building
 
@@ -95,7 +95,7 @@ Required tools: the machine's `signoff` command, which is the project's sign-off
 
 | command | what it does | time on 4 to 8 threads |
 |---|---|---|
-| `bash .ci/run` | everything CI checks | 9.6 min (commit 9beacb6) |
+| `bash .ci/run` | everything CI checks | 12.6 min (commit decb181) |
 | `make bench` | lock, design, bench, mutants and coverage sign-off | about 15 min |
 | `make bench-assert`, `make bench-assert-bad` | every bench run with the RTL's assertions (Verilator `--assert`), and the same on a tracker with a stale-candidate fault, which must fail | about a minute each |
 | `make synth`, `make floorplan`, `make global-place`, `make place` | the flow stages, under `build/flow` | 3.1, 1.6, 7.3 and 3.1 min (r14) |

@@ -15,6 +15,8 @@ set start [expr {[info exists ::env(START)] ? $::env(START) : "route"}]
 # The margin covers the global-route estimate's error on links within one clock leaf, as the plan's
 # Timing section derives it.
 set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 6}]
+# Longest wire, in um, that design repair leaves on a net from its driver (see the first repair)
+set max_wire_length [expr {[info exists ::env(MAX_WIRE_LENGTH)] ? $::env(MAX_WIRE_LENGTH) : 80}]
 
 proc report_stage {title} {
   puts "== $title"
@@ -87,8 +89,15 @@ if {$start eq "route"} {
 
   # scan_en, which the functional constraints hold at 0 until here, reaches 14,000 pins. It is
   # buffered before the route, since the router's rounds slowed to minutes each with it unbuffered.
+  # No net keeps a wire longer than max_wire_length um from its driver. On release candidate r22's
+  # extracted detailed route, every net of 120 um of routed wire or more that broke the slew limit
+  # did so where the global-route estimate had it within the limit (up to 3 times the estimated
+  # slew, on nets routed mostly on M2 and M3 along the top of the bank row), while the worst of
+  # 5,791 nets of 40 to 100 um was 276 ps at SS against the 320 ps limit. A length limit of 80 um
+  # (about 1,450 nets of r22 spanned more) keeps each routed piece below 100 um or so, whichever
+  # layers the detailed router gives it; the plan's Bank row section gives the figures.
   estimate_parasitics -placement
-  repair_design -verbose
+  repair_design -max_wire_length $max_wire_length -verbose
   detailed_placement -max_displacement {2000 400}
 
   # Every cell with a pin on a trunk net moves where an M5 and an M6 track over that pin are clear
@@ -119,7 +128,7 @@ if {$start eq "setup"} {
   # ratio of 1.45. A margin of 35% keeps 1.45 times the estimate within the limit with 5% to spare
   # (the plan's Bank row gives the derivation), so that the ECO has no slew left to repair.
   start_changes
-  repair_design -slew_margin 35 -cap_margin 10 -verbose
+  repair_design -slew_margin 35 -cap_margin 10 -max_wire_length $max_wire_length -verbose
   route_changes $reports/5_1_grt_congestion_repair_design.rpt
   estimate_parasitics -global_routing
   start_changes

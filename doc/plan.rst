@@ -510,6 +510,35 @@ ratio over the 26,539 pins at 150 ps or more on the estimate was 1.01, the
 pins over the limit after extraction were on the crossing nets above, at
 ratios up to 3.
 
+Wire length limit of the global route stage. Read on r22's extracted detailed
+route (commit 8f9b42e), every net over the slew limit had 120 um of routed
+wire or more, and the two worst (``addr[1].slot/net19024``, 12 loads, and
+``banks[1].bank/net15630``, 16 loads) ran 139 and 120 um of their 161 and 146
+um on M2 and M3 along the top of the bank row, where the estimate had put
+them higher. By routed length the worst extracted load slew at SS was:
+
+=====================  ======  ==================  ==================
+routed wire (um)       nets    worst slew (ps)     nets over 250 ps
+=====================  ======  ==================  ==================
+40 to 60               2,879   249                 0
+60 to 80               1,776   258                 1
+80 to 100              1,136   276                 3
+100 to 120               652   268                 2
+120 to 150               552   356                 32
+150 to 200               117   361                 28
+=====================  ======  ==================  ==================
+
+No margin on the estimate covers such a net, since the layers that it ends up
+on are the detailed router's choice. Both design repairs of the stage therefore
+keep each net's wire within 80 um of its driver (``repair_design
+-max_wire_length``): on r22's placement about 1,450 nets spanned more, and a
+piece of 80 um by the estimate was routed to 100 um or so, where the worst
+slew above was 276 ps. The stage run on r22's clock-tree database with the
+limit added 1,981 buffers on 1,576 nets before the first route and 884 on 796
+nets in the repair after it, routed without overflow, and ended at +0.26 ps of
+setup and +6.05 ps of hold slack (r22: +0.10 and +5.60 ps), with 26,592 um2
+of cells against r22's 26,192.
+
 Clocking, scan and power
 ------------------------
 

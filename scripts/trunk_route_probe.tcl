@@ -8,9 +8,12 @@
 # empty site on each side, and the other cells are legalized around them, to see whether the
 # neighbouring cells' pins shape the trunk nets' pin access. With PROBE_GUIDES=1 the trunk nets'
 # guides below M6 are cut to their pins as flow/trunk_guides.tcl does, for a database whose
-# guides were not cut (one from before that file was in the flow).
+# guides were not cut (one from before that file was in the flow). With PROBE_STACKS=1 each
+# trunk pin first gets a via stack from its M1 shape up to M6 as part of its net's wire (pre-routed
+# access), over an M5 and an M6 track clear of the straps, with the shortest jogs that the track
+# grids allow, to see whether the router joins such stacks on M6 and M7.
 #
-#   IN_ODB=.../5_1_grt.odb OUT_DIR=... [PROBE_PAD=1] [PROBE_GUIDES=1] FLOW_DIR=flow \
+#   IN_ODB=.../5_1_grt.odb OUT_DIR=... [PROBE_PAD=1] [PROBE_GUIDES=1] [PROBE_STACKS=1] FLOW_DIR=flow \
 #     openroad -exit -no_init -threads 8 scripts/trunk_route_probe.tcl
 #   openroad -python -exit scripts/compliance_report.py --odb $OUT_DIR/trunk_probe.odb --out ...
 #
@@ -86,6 +89,104 @@ if {[info exists ::env(PROBE_PAD)] && $::env(PROBE_PAD)} {
 
 if {[info exists ::env(PROBE_GUIDES)] && $::env(PROBE_GUIDES)} {
   cut_trunk_guides
+}
+
+# Pre-routed access: supply shapes of one layer as boxes
+proc stack_supply_index {layer} {
+  set boxes {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia] || [$sbox getTechLayer] ne $layer} continue
+        lappend boxes [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+      }
+    }
+  }
+  return $boxes
+}
+proc stack_clear {boxes x0 y0 x1 y1 c} {
+  foreach b $boxes {
+    lassign $b bx0 by0 bx1 by1
+    if {$bx0 < $x1 + $c && $bx1 > $x0 - $c && $by0 < $y1 + $c && $by1 > $y0 - $c} { return 0 }
+  }
+  return 1
+}
+proc nearest {grid v} {
+  set best ""
+  foreach g $grid { if {$best eq "" || abs($g-$v) < abs($best-$v)} {set best $g} }
+  return $best
+}
+proc in_range {grid lo hi} {
+  set r {}
+  foreach g $grid { if {$g >= $lo && $g <= $hi} {lappend r $g} }
+  return $r
+}
+proc lay_stacks {nets} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  foreach l {M2 M3 M4 M5 M6} {
+    set layer($l) [$tech findLayer $l]
+    set tg [$block findTrackGrid $layer($l)]
+    set grid($l) [expr {[$layer($l) getDirection] eq "VERTICAL" ? [$tg getGridX] : [$tg getGridY]}]
+  }
+  set m5s [stack_supply_index $layer(M5)]
+  set m6s [stack_supply_index $layer(M6)]
+  set m1 [$tech findLayer M1]
+  foreach v {VIA12 VIA23 VIA34 VIA45 VIA56} { set via($v) [$tech findVia $v] }
+  set laid 0; set failed 0
+  foreach net $nets {
+    set paths {}
+    foreach it [$net getITerms] {
+      set best ""
+      foreach g [$it getGeometries] {
+        lassign $g l r
+        if {$l ne $m1} continue
+        set xc [expr {([$r xMin]+[$r xMax])/2}]
+        set yc [expr {([$r yMin]+[$r yMax])/2}]
+        foreach x5 [in_range $grid(M5) [expr {[$r xMin]-24}] [expr {[$r xMax]+24}]] {
+          if {![stack_clear $m5s [expr {$x5-12}] [expr {[$r yMin]-60}] [expr {$x5+12}] [expr {[$r yMax]+60}] 24]} continue
+          foreach y6 [in_range $grid(M6) [expr {[$r yMin]+11}] [expr {[$r yMax]-11}]] {
+            if {![stack_clear $m6s [expr {$x5-23}] [expr {$y6-16}] [expr {$x5+23}] [expr {$y6+16}] 32]} continue
+            set score [expr {abs($x5-$xc) + abs($y6-$yc)/4}]
+            if {$best eq "" || $score < [lindex $best 0]} { set best [list $score $xc $r $x5 $y6] }
+          }
+        }
+      }
+      if {$best eq ""} { incr failed; continue }
+      lassign $best - x1 r x5 y6
+      set y1 [nearest [in_range $grid(M2) [expr {[$r yMin]+11}] [expr {[$r yMax]-11}]] $y6]
+      if {$y1 eq ""} { incr failed; continue }
+      set x3 [nearest $grid(M3) $x1]
+      set y4 [nearest $grid(M4) $y6]
+      lappend paths [list $x1 $y1 $x3 $y4 $x5 $y6]
+    }
+    if {![llength $paths]} continue
+    set enc [odb::dbWireEncoder]
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { set wire [odb::dbWire_create $net] ; $enc begin $wire } else { $enc append $wire }
+    foreach p $paths {
+      lassign $p x1 y1 x3 y4 x5 y6
+      $enc newPath $m1 ROUTED
+      $enc addPoint $x1 $y1
+      $enc addTechVia $via(VIA12)
+      if {$x3 != $x1} { $enc addPoint $x3 $y1 }
+      $enc addTechVia $via(VIA23)
+      if {$y4 != $y1} { $enc addPoint $x3 $y4 }
+      $enc addTechVia $via(VIA34)
+      if {$x5 != $x3} { $enc addPoint $x5 $y4 }
+      $enc addTechVia $via(VIA45)
+      if {$y6 != $y4} { $enc addPoint $x5 $y6 }
+      $enc addTechVia $via(VIA56)
+      incr laid
+    }
+    $enc end
+  }
+  utl::info FLW 944 "Stacks laid on $laid trunk pins, $failed pins without a clear M5/M6 track pair."
+}
+
+if {[info exists ::env(PROBE_STACKS)] && $::env(PROBE_STACKS)} {
+  lay_stacks [trunk_nets]
 }
 
 detailed_route -output_drc $::env(OUT_DIR)/drc.rpt -verbose 1

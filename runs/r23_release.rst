@@ -1,0 +1,88 @@
+r23: release 1.1 run, nets held to 80 um
+=========================================
+
+Run r23 is one ``make signoff NUM_CORES=8`` from a fresh clone of commit
+7507d41 with an empty build folder, started at 03:38:16 UTC. Its flow differs
+from release candidate r22's (``runs/r22_release.rst``) in one place: both
+design repairs of the global route stage keep each net's wire within 80 um of
+its driver (``repair_design -max_wire_length 80``). The plan's Bank row
+section gives the reason and the figures.
+
+Why the limit
+-------------
+
+``scripts/slew_ratio.tcl`` and a per-net reading of r22's extracted detailed
+route (the flow's database before the ECO, and the database after its first
+ECO round) showed that every slew violator was a net of 120 um of routed wire
+or more. After the first ECO round 28 pins on three nets were left:
+
+.. code-block:: text
+
+   addr\[1\].slot/net19024 fanout 11 driver addr\[1\].slot/place19025/Y BUFx10_ASAP7_75t_L (201.273,78.705) hpwl 120.51
+      wire: M5 0.384 M4 21.81 M3 52.614 M2 85.86
+   banks\[1\].bank/net15630 fanout 15 driver banks\[1\].bank/place15631/Y BUFx5_ASAP7_75t_L (68.145,88.425) hpwl 96.96
+      wire: M3 48.414 M2 71.442 M4 25.188 M5 1.224
+   net16599 fanout 2 driver place16600/Y BUFx5_ASAP7_75t_L (62.745,76.005) hpwl 141.294
+      wire: M5 13.24 M6 62.496 M4 35.52 M3 26.667 M2 42.462 M7 3.296
+
+The first two ran most of their length on M2 and M3, whose resistance per um
+is about twice M4's and four times M6's in the platform's RC table, where the
+global route's estimate had them higher. The ECO's design repair found these
+nets (``RSZ-0034 Found 10 slew violations``) but buffered them from its own
+estimate of the wire, so they still broke the limit once routed again.
+
+Global route stage checked first
+--------------------------------
+
+The stage was run on r22's clock-tree database (byte for byte the same as
+r23's ``4_cts.odb``, as the run later showed) with the new limit, 7 threads,
+before r23 reached it:
+
+.. code-block:: text
+
+   [INFO RSZ-0037] Found 1576 long wires.
+   [INFO RSZ-0038] Inserted 1981 buffers in 1576 nets.
+   ...
+   [INFO RSZ-0037] Found 680 long wires.
+   [INFO RSZ-0038] Inserted 884 buffers in 796 nets.
+   == after hold repair (end of the stage)
+   worst slack max 0.26
+   worst slack min 6.05
+   Design area 26592 um^2 55% utilization.
+
+No overflow after either route (r22: none either), setup +0.26 ps and hold
++6.05 ps at the end against r22's +0.10 and +5.60, and 400 um\ :sup:`2` more
+cells. The first route read -91.34 ps of setup (r22: -61.13), which the
+stage's setup repair took back.
+
+Trunk: pre-routed access probe
+------------------------------
+
+With r23 running, ``scripts/trunk_route_probe.tcl`` gained ``PROBE_STACKS=1``:
+before the route, each trunk pin gets a via stack from its M1 shape to M6 as
+part of its net's wire, over an M5 and an M6 track clear of the straps, with
+the jogs that the track grids need (M3 and M5 tracks never line up, so each
+stack has a short M4 jog). On r22's ``5_1_grt.odb`` (guides already cut), with
+only the trunk nets kept, 3 threads:
+
+.. code-block:: text
+
+   [INFO FLW-0944] Stacks laid on 545 trunk pins, 14 pins without a clear M5/M6 track pair.
+   [INFO DRT-0199]   Number of violations = 2034.
+   Viol/Layer          M2     M3     M4     M5     M6
+   Metal Spacing        0      0      0     25      0
+   Min Area           282    140    533    526    528
+   Total wire length = 27 um.
+   Total wire length on LAYER M6 = 0 um.
+   Total wire length on LAYER M7 = 0 um.
+
+The detailed router took each net with a wire as already routed: it laid no
+M6 or M7 wire on any trunk net, and worked only on the stacks' own minimum
+area violations (a stack's pads are smaller than each layer's minimum area,
+which is why the compliance report's bound per layer is at least the
+minimum-area length). The probe was stopped at the start of its second pass,
+with 18 GB in use, before r23's detailed route needed the memory. The same
+probe without stacks was stopped too. So stacks laid as ordinary wiring are
+not a way to steer this router. Laying them as the nets' special wiring (which
+the router treats as fixed shapes of the net), or straightening the routed
+stacks as a scripted stage, stays untried.

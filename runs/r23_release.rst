@@ -86,3 +86,113 @@ probe without stacks was stopped too. So stacks laid as ordinary wiring are
 not a way to steer this router. Laying them as the nets' special wiring (which
 the router treats as fixed shapes of the net), or straightening the routed
 stacks as a scripted stage, stays untried.
+
+Through the detailed route
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time (UTC)
+     - figures
+   * - synthesis
+     - 3.6 min, to 03:41:50
+     - as r22
+   * - floorplan
+     - 2.1 min
+     - as r22
+   * - global placement
+     - 8.3 min
+     - as r22
+   * - rest of placement
+     - 4.6 min, to 03:56:52
+     - as r22
+   * - clock tree
+     - 8.9 min, to 04:05:47
+     - ``4_cts.odb`` byte for byte r22's
+   * - global route stage
+     - 28.2 min, to 04:33:59
+     - the figures above (``5_1_grt.odb`` byte for byte the same as the
+       check's, run at 7 threads)
+   * - detailed route and fill
+     - 95.8 min, to 06:09:52, peak 36.7 GB
+     - 35,438, 5,909, 4,595, 355, 81, 33, 18, 2, 1, 1, 1 and 0 violations
+       in 12 passes (r22: 6 passes, 78 minutes)
+
+The detailed route took twice r22's passes on a last few violations, and
+about 18 minutes longer.
+
+Slew before the ECO
+-------------------
+
+The ECO's first reading of the extracted detailed route:
+
+.. code-block:: text
+
+   [INFO FLW-0905] detailed route, slow: setup WNS -32.2 ps, TNS -0.66 ns; hold worst 17.1 ps, TNS 0.00 ns.
+   [INFO FLW-0905] detailed route, fast: setup WNS 179.4 ps, TNS 0.00 ns; hold worst -2.5 ps, TNS -0.00 ns.
+   [INFO FLW-0906] detailed route: 56 setup and 3 hold endpoints miss.
+   [INFO FLW-0916] detailed route: 0 slew and 0 capacitance violations.
+
+No slew or capacitance violation is left for the ECO (r22: 31, r15: 64).
+Setup at SS reads 20 ps worse than r22's at the same point (-32.2 against
+-12.0 ps) and hold at FF 20 ps better (-2.5 against -22.4 ps).
+
+ECO, first round
+----------------
+
+The repair session (4.3 minutes, to 06:14:11) resized 36 cells by threshold
+voltage and size and added 68 hold buffers:
+
+.. code-block:: text
+
+   [INFO FLW-0909] 68 cells added (66 of them in the bulk hold rounds), 35 resized, 0 removed.
+   [INFO FLW-0909] 0 nets lose their wires.
+   [INFO FLW-0905] ECO repair, not yet routed, slow: setup WNS 5.6 ps, TNS 0.00 ns; hold worst 24.2 ps, TNS 0.00 ns.
+   [INFO FLW-0905] ECO repair, not yet routed, fast: setup WNS 179.4 ps, TNS 0.00 ns; hold worst 6.0 ps, TNS 0.00 ns.
+   [INFO FLW-0916] ECO repair, not yet routed: 0 slew and 0 capacitance violations.
+
+"0 nets lose their wires" is the stage's count of changed nets that still had
+wires when it looked; a session on ``5_eco_unrouted.odb`` found 243 signal
+nets without wires besides the 192 unread ``mem_rsp_data`` inputs, which the
+route session routes. Which step took their wires off first, and whether every
+changed net is among them, was not traced here (r22's first round counted
+1,072); the sign-off run's LVS reads every connection of the final layout.
+
+The route session stopped on DRT-1231 after about 18 minutes, on the same pin
+as r22's (``cfg/hit_base_low[24]$_DFF_P_/SE``; its net ``net21080`` lost its
+wires), and the second session routed to zero violations in 7 passes (1,125,
+97, 87, 2, 1, 1, 0; 41.3 minutes, 36.9 GB peak). The report, at 07:24:
+
+.. code-block:: text
+
+   ECO routed                     slow              -4.3           -0.01              24.2            0.00
+   ECO routed                     fast             179.5            0.00               6.0            0.00
+   ECO routed: 2 setup and 0 hold endpoints miss; 0 slew and 0 capacitance violations
+   The routed ECO still misses, so round 2 follows.
+
+.. list-table:: First ECO round against r22's
+   :header-rows: 1
+
+   * - figure
+     - r22
+     - r23
+   * - slew violations on the flow's detailed route
+     - 31
+     - 0
+   * - setup at SS on the flow's detailed route
+     - -12.0 ps
+     - -32.2 ps (56 endpoints)
+   * - hold at FF on the flow's detailed route
+     - -22.4 ps (400 endpoints)
+     - -2.5 ps (3 endpoints)
+   * - cells the first round added
+     - 1,104
+     - 68
+   * - after the first round: setup at SS, hold at FF
+     - -4.7 ps, +3.2 ps
+     - -4.3 ps, +6.0 ps
+   * - after the first round: slew violations
+     - 28
+     - 0

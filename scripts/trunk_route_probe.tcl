@@ -11,9 +11,11 @@
 # guides were not cut (one from before that file was in the flow). With PROBE_STACKS=1 each
 # trunk pin first gets a via stack from its M1 shape up to M6 as part of its net's wire (pre-routed
 # access), over an M5 and an M6 track clear of the straps, with the shortest jogs that the track
-# grids allow, to see whether the router joins such stacks on M6 and M7.
+# grids allow, to see whether the router joins such stacks on M6 and M7. With PROBE_POINTS=1 no
+# stack is laid, but each trunk pin's guides below M6 shrink to the place where such a stack
+# would stand, one guide per pin.
 #
-#   IN_ODB=.../5_1_grt.odb OUT_DIR=... [PROBE_PAD=1] [PROBE_GUIDES=1] [PROBE_STACKS=1] FLOW_DIR=flow \
+#   IN_ODB=.../5_1_grt.odb OUT_DIR=... [PROBE_PAD=1] [PROBE_GUIDES=1] [PROBE_STACKS=1] [PROBE_POINTS=1] FLOW_DIR=flow \
 #     openroad -exit -no_init -threads 8 scripts/trunk_route_probe.tcl
 #   openroad -python -exit scripts/compliance_report.py --odb $OUT_DIR/trunk_probe.odb --out ...
 #
@@ -122,7 +124,9 @@ proc in_range {grid lo hi} {
   foreach g $grid { if {$g >= $lo && $g <= $hi} {lappend r $g} }
   return $r
 }
-proc lay_stacks {nets} {
+# With lay 0 the stacks are only chosen, into ::stack_paths (net name -> pin, x1 y1 x3 y4 x5 y6).
+proc lay_stacks {nets {lay 1}} {
+  set ::stack_paths [dict create]
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
   foreach l {M2 M3 M4 M5 M6} {
@@ -160,8 +164,9 @@ proc lay_stacks {nets} {
       set x3 [nearest $grid(M3) $x1]
       set y4 [nearest $grid(M4) $y6]
       lappend paths [list $x1 $y1 $x3 $y4 $x5 $y6]
+      dict lappend ::stack_paths [$net getName] [list $it $x1 $y1 $x3 $y4 $x5 $y6]
     }
-    if {![llength $paths]} continue
+    if {![llength $paths] || !$lay} continue
     set enc [odb::dbWireEncoder]
     set wire [$net getWire]
     if {$wire eq "NULL"} { set wire [odb::dbWire_create $net] ; $enc begin $wire } else { $enc append $wire }
@@ -182,11 +187,77 @@ proc lay_stacks {nets} {
     }
     $enc end
   }
-  utl::info FLW 944 "Stacks laid on $laid trunk pins, $failed pins without a clear M5/M6 track pair."
+  utl::info FLW 944 "Stacks [expr {$lay ? {laid} : {chosen}}] on [expr {$lay ? $laid : [llength [concat {*}[dict values $::stack_paths]]]}] trunk pins,\
+    $failed pins without a clear M5/M6 track pair."
+}
+
+# Guided access: each trunk net's guides below M6 that hold a pin are replaced by one guide per
+# pin, over the stack that lay_stacks would choose for it and the reach of the layer, so that the
+# router has room below M6 only where a straight stack can stand and no guide below M6 spans two
+# pins. Pins without a chosen stack keep their guide cut as the flow cuts it.
+proc point_guides {nets} {
+  lay_stacks $nets 0
+  set reach {M1 {0 37} M2 {46 37} M3 {46 92} M4 {129 92} M5 {129 175}}
+  set top [[[ord::get_db_tech] findLayer M6] getRoutingLevel]
+  set made 0
+  foreach net $nets {
+    if {![dict exists $::stack_paths [$net getName]]} continue
+    set points [dict get $::stack_paths [$net getName]]
+    foreach guide [$net getGuides] {
+      set layer [$guide getLayer]
+      set level [$layer getRoutingLevel]
+      if {$level == 0 || $level >= $top} continue
+      set box [$guide getBox]
+      set hits {}
+      foreach point $points {
+        lassign $point it x1 y1 x3 y4 x5 y6
+        set pin [$it getBBox]
+        if {[$pin xMin] < [$box xMax] && [$pin xMax] > [$box xMin] && [$pin yMin] < [$box yMax] && [$pin yMax] > [$box yMin]} {
+          lappend hits $point
+        }
+      }
+      if {![llength $hits]} continue
+      # a guide that also holds a pin without a chosen stack stays as it is
+      set unchosen 0
+      foreach iterm [$net getITerms] {
+        set pin [$iterm getBBox]
+        if {[$pin xMin] < [$box xMax] && [$pin xMax] > [$box xMin] && [$pin yMin] < [$box yMax] &&
+            [$pin yMax] > [$box yMin] && [lsearch -exact -index 0 $hits $iterm] < 0} {
+          incr unchosen
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        set pin [$bterm getBBox]
+        if {[$pin xMin] < [$box xMax] && [$pin xMax] > [$box xMin] && [$pin yMin] < [$box yMax] &&
+            [$pin yMax] > [$box yMin]} {
+          incr unchosen
+        }
+      }
+      if {$unchosen} continue
+      lassign [dict get $reach [$layer getName]] reach_x reach_y
+      set via_layer [$guide getViaLayer]
+      set congested [$guide isCongested]
+      odb::dbGuide_destroy $guide
+      foreach point $hits {
+        lassign $point it x1 y1 x3 y4 x5 y6
+        set x0 [expr {min($x1, $x5) - $reach_x - 60}]
+        set x1b [expr {max($x1, $x5) + $reach_x + 60}]
+        set y0 [expr {min($y1, $y6) - $reach_y - 60}]
+        set y1b [expr {max($y1, $y6) + $reach_y + 60}]
+        set new [odb::dbGuide_create $net $layer $via_layer [odb::Rect x $x0 $y0 $x1b $y1b] $congested]
+        $new setIsConnectedToTerm 1
+        incr made
+      }
+    }
+  }
+  utl::info FLW 945 "$made guides below M6 laid over the chosen stacks of [llength $nets] trunk nets."
 }
 
 if {[info exists ::env(PROBE_STACKS)] && $::env(PROBE_STACKS)} {
   lay_stacks [trunk_nets]
+}
+if {[info exists ::env(PROBE_POINTS)] && $::env(PROBE_POINTS)} {
+  point_guides [trunk_nets]
 }
 
 detailed_route -output_drc $::env(OUT_DIR)/drc.rpt -verbose 1

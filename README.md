@@ -106,7 +106,7 @@ Required tools: the machine's `signoff` command, which is the project's sign-off
 | `make final` | fill, the final database, extraction report and GDS | 5.8 min (r15) |
 | `make signoff` | every stage, the whole sign-off run, the own checks and the views | 4 h 45 min from a clean checkout (r15, one invocation); the whole sign-off run 35.1 min with 8 jobs on r15 (56.5 min on r11, 2 h 9 min on r7 on slower machines) |
 | `make early` | early sign-off on the placed database | 4 min |
-| `openroad -threads 8 scripts/trunk_route_probe.tcl` (with `IN_ODB`, `OUT_DIR`, `FLOW_DIR`, `PROBE_PAD`, `PROBE_GUIDES`) | diagnosis: the trunk nets alone routed in detail on a global route database, optionally with a free site beside each trunk cell or with their guides below M6 cut to the pins, for the compliance report | 9 min, 21 GB (r17) |
+| `openroad -threads 8 scripts/trunk_route_probe.tcl` (with `IN_ODB`, `OUT_DIR`, `FLOW_DIR`, `PROBE_PAD`, `PROBE_GUIDES`, `PROBE_STACKS`, `PROBE_POINTS`) | diagnosis: the trunk nets alone routed in detail on a global route database, optionally with a free site beside each trunk cell, with their guides below M6 cut to the pins, with a via stack laid on each trunk pin before the route, or with each pin's guides below M6 shrunk to where such a stack would stand, for the compliance report | 9 min, 21 GB (r17) |
 | `make check-floorplan`, `make check-layout`, `make compliance` | floorplan and scan targets, SLVT share and instance count, compliance report (routed database) | under a minute each |
 | `make clock-report CLOCK_STAGE=4_cts` | clock insertion and skew at SS, TT and FF | 2 min on 2 threads (r14's final database) |
 | `make scan-shift SCAN_ODB=...` | scan shift simulation of the layout netlist through every chain; two copies must not run in one build folder at once | 2 to 5 min |

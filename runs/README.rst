@@ -311,6 +311,21 @@ the tool.
      - 33,977 after the first pass, 0 after the sixth
      - 3,112 hold buffers in the global route stage, 1,104 cells in the
        first ECO round
+   * - r23
+     - commit 7507d41 from a clean checkout: r22 with every net's wire held
+       to 80 um from its driver in the global route stage; release 1.1
+     - the whole ``make signoff`` (5 h 24 min), the whole sign-off run,
+       own checks, views, ``--record`` and ``--release``; no slew,
+       capacitance or fanout violation at any corner; compliance 142.154 um
+       of trunk wire off M6 and M7
+     - -4.1 (sign-off, SS, 8 endpoints; the ECO's own timer +2.9)
+     - -0.01 (sign-off, SS)
+     - +5.8 (sign-off, FF)
+     - 0 after the first and the final route
+     - 35,438 after the first pass, 0 after the twelfth
+     - 95,590 placed cells; about 2,900 buffers from the wire limit, 68
+       cells in the first ECO round
+
 
 Records: ``r1_trial_placement.rst``, ``r2_outline.rst``, ``r3_ci.rst``,
 ``r4_clock_tree.rst``, ``r5_route.rst``, ``r6_macro_clocks.rst``,
@@ -318,4 +333,4 @@ Records: ``r1_trial_placement.rst``, ``r2_outline.rst``, ``r3_ci.rst``,
 ``r11_tracker32.rst``, ``r11_route.rst``, ``r12_routability.rst``,
 ``r13_trunk_rule.rst``, ``r14_release.rst``, ``r15_release.rst``,
 ``r16_wire_model.rst``, ``r17_trunk_access.rst``, ``r18_trunk_guides.rst``,
-``r19_bank_row.rst`` (r19 to r21), ``r22_release.rst``.
+``r19_bank_row.rst`` (r19 to r21), ``r22_release.rst``, ``r23_release.rst``.

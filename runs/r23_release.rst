@@ -196,3 +196,62 @@ wires), and the second session routed to zero violations in 7 passes (1,125,
    * - after the first round: slew violations
      - 28
      - 0
+
+ECO, second round
+-----------------
+
+The second round (07:24 to about 08:01) resized 5 cells by threshold voltage
+and added none; its route session had no DRT-1231 and routed to zero
+violations in 5 passes (126, 1, 1, 0; 30.7 minutes, 36.3 GB peak):
+
+.. code-block:: text
+
+   ECO routed                     slow               2.9            0.00              24.2            0.00
+   ECO routed                     fast             179.5            0.00               6.0            0.00
+   ECO routed: 0 setup and 0 hold endpoints miss; 0 slew and 0 capacitance violations
+
+Final stage and trunk wire
+--------------------------
+
+The final stage wrote ``6_final.odb`` at 08:01 and the GDS at 08:06. The
+compliance report on ``6_final.odb`` (the project's own check, read here
+with every shape listed):
+
+.. code-block:: text
+
+   clock trunk wires off M6 and M7             142.154 um         0  FAIL
+   shapes on reserved M7 tracks                         0         0  PASS
+   padding violations                                   0         0  PASS
+   1968 shapes below M6 are pin access. Of the 1043 that are not, 386 (31.603 um) lie inside the outline of a connected cell.
+
+.. list-table:: The 1,043 shapes by the report's reason (r23's final database)
+   :header-rows: 1
+
+   * - reason
+     - shapes
+     - um
+   * - a pin's stack with a piece longer than its layer's bound (M4 and M5,
+       0.083 um)
+     - 322
+     - 56.724
+   * - the same on M3 (0.055 um)
+     - 170
+     - 16.728
+   * - the same on M2 (0.046 um)
+     - 24
+     - 1.656
+   * - beyond the reach of its pin
+     - 259
+     - 2.921
+   * - a piece that joins two or three pins below M6 (buffer to buffer,
+       buffer to dummy load, delay buffer to delay buffer)
+     - 234
+     - 46.061
+   * - a piece that joins no pin
+     - 34
+     - 18.064
+
+Against r22's flow before its ECO (136.330 um in 1,078 shapes) the ECO's two
+rounds added about 6 um. 78 um (55%) is in the stacks at the pins, 46 um
+(32%) in joins between neighbouring trunk cells and 18 um in pieces that join
+no pin; the trunk layer rule is not met.

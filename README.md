@@ -2,15 +2,20 @@
 
 Llama-HOU is the hit-object and deferred-invoke unit of a ray-tracing shader core. It holds up to 512 hit objects, written by the traversal unit at one a cycle, lets shaders query, modify, construct and release them through a 128-bit request port, and turns pairs of deferred invokes into shader launches. A refetch tracker of 32 entries (`TRACKER_ENTRIES`, 32 to 56 accepted) fetches each invoke's shader-table record once and shares it between every invoke that needs it, and a park FIFO keeps launches in order within each wave while records are fetched. The block is one flat design, `llama_hou`, on ASAP7 at 900 MHz at the SS corner, with eleven SRAM macros, under three manufacturability rules: clock trunks on M6 and M7 only, one M7 track in four reserved, and one site of padding beside every cell with six or more signal pins.
 
-<img src="runs/r15_route.png" width="480" alt="llama_hou after detailed routing and the two rounds of the post-route ECO, release run r15">
+<img src="runs/r23_final.png" width="480" alt="llama_hou final layout of release run r23 (release 1.1, commit 7507d41)">
 
-**The block is not signed off.** The delivered release is still release 1.0, run r15 (`runs/r15_release.rst`): one `make signoff` from a clean checkout of commit 8e9dfec with an empty build folder, through every stage, the post-route ECO in two rounds, GDS, the whole sign-off run, the project's own checks and the hand-off views. On it setup (+5.8 ps at SS), hold, LVS, DRC outside the stock classes, the clock tree, IR drop and the goals are met, and two targets miss, each listed in `signoff/pending` with its figure and cause: slew (25 pins over 320 ps at SS) and 214.7 um of clock trunk wire off M6 and M7 in the compliance report. `signoff run --release` on r15 (commit b93060a) gave SIGNOFF FAIL on the slew item alone.
+**The block is not signed off.** Release 1.1 is run r23 (`runs/r23_release.rst`): one `make signoff NUM_CORES=8` from a fresh clone of commit 7507d41 with an empty build folder, through every stage, the post-route ECO in two rounds, GDS, the whole sign-off run, the project's own checks and the hand-off views, in 5 h 24 min. Slew is now met: no slew, capacitance or fanout violation at SS, TT or FF in either mode, since the global route stage keeps every net's wire within 80 um of its driver (r15: 25 pins at SS). Two targets still miss, each listed in `signoff/pending` with its figure, cause and attempts: setup at SS in functional mode, -4.1 ps on 8 endpoints from the input `mem_req_ready` (the ECO's own timer read +2.9 ps), and the clock trunk layer rule, with 142.154 um of trunk wire off M6 and M7 in the compliance report. Every layout figure below is r23's unless a row names another run; release 1.0 (r15) stays below as its record.
 
-Release 1.1 is not made yet. Its flow (commit 8f9b42e) redesigns the bank row, where r15's worst slew nets ran: hit0 and ray1 now abut at their pinless faces, and the two pin channels are 21 um wide and held to 30% in global placement (`doc/plan.rst`, Bank row; review rows R-9 to R-12 in `doc/design_review.rst`). Its release run r22 (`runs/r22_release.rst`), from a clean checkout, reached the second ECO round before the working session ended: no overflow from the first global route on (r15: 44), 31 slew violations on the detailed route before the ECO (r15: 64) and 28 after the first ECO round (r15: 25), setup -4.7 ps and hold +3.2 ps after that round, and 136.330 um of trunk wire off M6 and M7 on the detailed route before the ECO (r15: 167.962 um at the same point in its repeat r17). Every layout figure below is r15's unless a row names another run.
-
-<img src="runs/r22_route.png" width="480" alt="llama_hou after the flow's detailed route of run r22, before the ECO, with the redesigned bank row">
+RELEASE_VERDICT
 
 RTL freeze: the RTL in `rtl/` is frozen as of commit d360441, which set the tracker to 32 entries. A later RTL change needs a reason from a report, a review row or a failing test, named in its commit.
+
+## Release 1.1
+
+- Run: r23, one uninterrupted `make signoff NUM_CORES=8` (8 threads, confined to 8 of the 15 cores) from a fresh clone of commit 7507d41 with an empty build folder, started at 03:38 UTC; `runs/r23_release.rst` gives each stage's time and lines.
+- Time: synthesis to the end of the clock tree 27.5 min; global route stage 28.2 min; detailed route and fill 95.8 min (12 passes, 36.7 GB peak); ECO 111 min (round one 74.4 min with a route session stopped by DRT-1231, round two about 37); final stage 5 min; whole sign-off run 28 min; own checks and views 28 min. 5 h 24 min in all, within the 7 hours asked for.
+- Verdict: the whole sign-off run inside `make signoff` (commit 7507d41, with its pending rows) gave SIGNOFF FAIL: slack failed on setup at SS (-4.1 ps), electrical only on the slew pending row under which nothing fails any more (since removed), and record on the cell area (since recorded). `runs/signoff.csv` was recorded from r23 by `signoff run --record` in a run of its own. RELEASE_LINE
+- Delivered files (in `build/flow/results/asap7/llama_hou/base/handoff`, read back by `make handoff-check`: HANDOFF CHECK PASS, 17 passed): the same 18 files as release 1.0, built from r23's final database.
 
 ## Release 1.0
 
@@ -21,7 +26,7 @@ RTL freeze: the RTL in `rtl/` is frozen as of commit d360441, which set the trac
 
 ## Targets and results
 
-The bench, coverage and mutant figures come from the functional sign-off run of CI on commit 8e9dfec (32 tracker entries), the same as those of r15's whole sign-off run. The layout figures come from release run r15 (`runs/r15_release.rst`): its whole sign-off run and own checks on the final database of commit 8e9dfec.
+The bench, coverage and mutant figures come from the whole sign-off run of release run r23 (commit 7507d41), the same as CI's functional sign-off. The layout figures come from r23 (`runs/r23_release.rst`): its whole sign-off run and own checks on its final database.
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
@@ -29,26 +34,26 @@ The bench, coverage and mutant figures come from the functional sign-off run of 
 | launch rate, held records | 200 per 100 cycles | 200 | bench workload, 32 entries | met |
 | held-record invoke to `launch_valid` | at most 12 cycles | 9 | bench workload, 32 entries | met |
 | launch rate after a miss burst | two a cycle again | 200 (182 during the burst) | bench, 32 entries | met |
-| testbench runs | all pass | 11 of 11 runs at 32 entries; also at 40 and 56 entries once (`doc/verification.rst`) | CI functional sign-off | met |
-| coverage | 90% of lines and branches | 99.3% of lines, 99.0% of branches | CI functional sign-off | met |
-| mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 100%; both survivors shown equivalent in `doc/verification.rst` | CI functional sign-off | met |
-| core clock, SS, 5% OCV, 30 ps | no negative slack | +5.8 ps at SS, from `tracker/queue_head[1]` into `tracker/lane_match[1].compare[12].equal`; +119.6 ps at TT, +166.4 ps at FF; shift mode +752.7 ps at SS (r14: -4.5 ps in 3 endpoints) | r15 sign-off | met |
-| hold, SS to FF | no negative slack | +4.6 ps at FF, +13.1 ps at TT, +23.4 ps at SS, both modes (r14: +3.0 ps at FF) | r15 sign-off | met |
-| slew | Liberty and SDC limits | 25 pins over 320 ps at SS (worst 587.3 ps, `shader/_08377_/A2`), 19 at TT, 19 at FF, in both modes, mostly behind the ECO's long-wire buffers (r14: 47 at SS, worst 861.8 ps); capacitance and fanout met | r15 sign-off | **not met** |
-| ports | a buffer at each port that switches | every switching port buffered | r15 sign-off | met |
-| clock pin slew | at most 60 ps at TT | 46.8 ps at worst; port registers within 32.0 ps of the mean at every corner | r15 sign-off | met |
-| placed instances | about 50,000 (the original estimate); the plan corrected to the 89,982 cells synthesized at 32 entries, with 10% for repair | 90,569 standard cells, at most 98,980 allowed | r15 | met against the corrected plan; the original estimate is not met |
-| outline | 4:3 at 52% starting utilization; die area at most 50,700 um2 | 260 x 195 um (50,700 um2), 52.6% at floorplan | r15 | met |
-| SLVT share | at most 28% of instances | 1.84% (1,665 of 90,569 cells) | r15 | met |
-| core clock insertion and skew | at most 350 ps and 80 ps over registers and macro pins, SS to FF | routed and extracted: SS 329.6 ps and 49.7 ps, TT 275.1 and 47.7, FF 246.8 and 48.0 (`make clock-report`; r14: 330.1 and 49.9 at SS) | r15 | met |
-| macro clocks behind a gate | none | none | r15 | met |
-| global route overflow | none before detailed routing | 0 after the stage's final route (44 after its first) | r15 | met |
-| detailed route | no violation, no short | the flow's detailed route 0 violations after six passes; the ECO's routes 0 in both rounds; LVS clean, no short; the sign-off routing check finds no marker (r14: 18 M6 spacing markers beside the clock trunk) | r15 | met |
-| DRC | only the classes that a stock block has | 0 outside the stock classes on the 104 windows drawn of 520 (44,331 markers in 17 stock rules, not judged) | r15 sign-off | met |
-| scan chains | every chain shifts | 8 of 8 chains flushed on the final netlist in 3,806 shift cycles (7 of 1,860 to 1,863 flops on `core_clk`, one of 88 on `reg_clk`) | r15 | met |
-| static IR drop | 2.5% per rail, sources on M8 | VDD 1.91% (13.4 mV), VSS 1.95% (13.6 mV), fed at the M8 supply pins at 86.8 mW | r15 sign-off | met |
-| compliance report (trunk layers, reserved M7, padding) | no trunk wire off M6/M7 beyond pin access, nothing within the spacing of a reserved track, no padding violation | 214.7 um of trunk wire off M6/M7 in 1,162 shapes beyond the pin-access bound (r14: 200.4 um); 0 shapes on reserved M7 tracks; 0 of 3,664 padded cells without an empty site | r15 | **not met** (trunk layers) |
-| sign-off | SIGNOFF PASS | `--release`: SIGNOFF FAIL, 27 checks passed, electrical failed on its listed slew item only. The whole sign-off run inside `make signoff` took 35 minutes with 8 jobs | r15 release run | **not met** |
+| testbench runs | all pass | 11 of 11 runs at 32 entries; also at 40 and 56 entries once (`doc/verification.rst`) | r23 sign-off | met |
+| coverage | 90% of lines and branches | 99.3% of lines, 99.0% of branches | r23 sign-off | met |
+| mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 100%; both survivors shown equivalent in `doc/verification.rst` | r23 sign-off | met |
+| core clock, SS, 5% OCV, 30 ps | no negative slack | -4.1 ps at SS in functional mode on 8 of 28,262 endpoints (11.2 ps in all), from the input `mem_req_ready` into `tracker/mem_req_addr[39]`; +112.7 ps at TT, +170.1 ps at FF; shift mode +791.4 ps at SS (r15: +5.8 ps at SS) | r23 sign-off | **not met** |
+| hold, SS to FF | no negative slack | +5.8 ps at FF, +12.9 ps at TT, +23.7 ps at SS, both modes | r23 sign-off | met |
+| slew | Liberty and SDC limits | no slew, capacitance or fanout violation at SS, TT or FF in either mode; none on the extracted detailed route before the ECO either (r22: 31, r15: 64) | r23 sign-off | met |
+| ports | a buffer at each port that switches | every switching port buffered | r23 sign-off | met |
+| clock pin slew | at most 60 ps at TT | 57.3 ps at worst; port registers within 15.5 ps of the mean | r23 sign-off | met |
+| placed instances | about 50,000 (the original estimate); the plan corrected to the 89,982 cells synthesized at 32 entries, with 10% for repair | 95,590 standard cells, at most 98,980 allowed (r15: 90,569; the 80 um wire limit adds about 2,900 buffers) | r23 | met against the corrected plan; the original estimate is not met |
+| outline | 4:3 at 52% starting utilization; die area at most 50,700 um2 | 260 x 195 um (50,700 um2), 52.6% at floorplan | r23 | met |
+| SLVT share | at most 28% of instances | 1.45% (1,384 of 95,590 cells) | r23 | met |
+| core clock insertion and skew | at most 350 ps and 80 ps over registers and macro pins, SS to FF | routed and extracted: SS 329.7 ps and 45.4 ps, TT 268.0 and 39.4, FF 237.0 and 38.7 (`make clock-report`) | r23 | met |
+| macro clocks behind a gate | none | none | r23 | met |
+| global route overflow | none before detailed routing | 0 after the stage's first and final routes | r23 | met |
+| detailed route | no violation, no short | the flow's detailed route 0 violations after 12 passes; the ECO's routes 0 in both rounds; LVS clean; the sign-off routing check passes | r23 | met |
+| DRC | only the classes that a stock block has | 0 outside the stock classes (44,463 markers in the stock classes, not judged) | r23 sign-off | met |
+| scan chains | every chain shifts | every chain flushed on the final netlist (`make scan-shift`: PASS) | r23 | met |
+| static IR drop | 2.5% per rail, sources on M8 | 1.95% (13.7 mV) at 87.6 mW, fed at the M8 supply pins | r23 sign-off | met |
+| compliance report (trunk layers, reserved M7, padding) | no trunk wire off M6/M7 beyond pin access, nothing within the spacing of a reserved track, no padding violation | 142.154 um of trunk wire off M6/M7 in 1,043 shapes beyond the pin-access bound (r15: 214.7 um); 0 shapes on reserved M7 tracks; 0 padding violations | r23 | **not met** (trunk layers) |
+| sign-off | SIGNOFF PASS | SIGNOFF_CELL | r23 release run | **not met** |
 
 ## What is done and what is open
 
@@ -76,18 +81,19 @@ Done:
 - Run r18 (`runs/r18_trunk_guides.rst`): commit d502c05, the trunk nets' guides below M6 cut to their pins, through the flow's detailed route (six passes to zero violations, 57.7 minutes); trunk wire off M6 and M7 on that route 141.433 um against r17's 167.962, the clock report unchanged within 0.2 ps.
 - Runs r19 to r21 (`runs/r19_bank_row.rst`): the redesigned bank row from clean checkouts. r19's global placement showed that the wider channels took other units' cells (448 and 555 um2, against 177 and 153 um2 of the channels' own bank logic), so each pin channel got a partial placement blockage of 30%; r20 stopped in detailed placement on the end caps under those blockages (DPL-0004), which are now removed after global placement; r21 stopped in the global route stage's first route on GRT-0229, a router fault beside the tree builder's own routing rules, which the stage now takes off its tap nets.
 - Run r22 (`runs/r22_release.rst`): the release 1.1 candidate from a clean checkout of commit 8f9b42e, through the global route stage (no overflow, setup +0.10 ps and hold +5.60 ps on the estimate), the detailed route (six passes to zero violations, 78 minutes, 37.6 GB peak) and the first ECO round; stopped in the second round with the working session. `scripts/slew_ratio.tcl` and `scripts/slew_ratio.py` compare slew on the global route's estimate with the extracted route pin by pin: median ratio 1.01 over 26,539 pins, up to 3 on the nets that still cross the bank row.
+- Release run r23 (`runs/r23_release.rst`): release 1.1, one `make signoff` from a clean checkout of commit 7507d41 in 5 h 24 min. The global route stage keeps each net's wire within 80 um of its driver (the plan, Bank row, gives the figures from r22 that led to it), and slew is met at every corner in both modes; hold, the clock tree, LVS, DRC outside the stock classes, IR drop, scan and the hand-off read-back are met; setup at SS (-4.1 ps) and the trunk layer rule are not.
 - Flow stages are redone when the content of their inputs changes (`scripts/stage_stamps.py`, below).
 
 Open:
-- Release 1.1: one `make signoff` from a clean checkout of the current flow, run to its end with the release check. Run r22 reached the second ECO round in 3 h 10 min (synthesis to the clock tree 28 minutes, global route stage 23, detailed route and fill 78, first ECO round 61); with a second ECO round of about 43 minutes and r15's final stage, sign-off run, own checks and views (67 minutes), a whole run takes about 5 hours on this machine, within the 7 hours asked for, but more than a working session leaves after a day's changes.
-- Slew: 25 pins over 320 ps at SS on r15. Three repair settings of the ECO missed (r14's BUFx2, r15's strong buffers, r16's wire model) and showed that the floorplan limits it. The bank row is now redesigned (above), which halved the violations on the detailed route before the ECO (64 to 31) but left 28 after the first ECO round of r22. They sit on four placement buffer nets that run 100 to 140 um east and west across the bank row, at the height of the macros' upper half, where only M6 crosses them; their extracted slew is up to three times the global route's estimate, so no margin at that stage repairs them, and the ECO's design repair does not split them once extracted. Bank 1's logic still has cells in channel 0 and in the west strip. Placement regions for each bank's logic stopped global placement with GPL-0305 in both forms tried. Not tried: a layer range for such nets (this OpenROAD has no per-net layer range in the global router), buffering them on placement estimates before the route with a margin taken from their own ratio, and keeping the bank logic on its side by other means than a region.
-- Trunk layers: 214.7 um of clock trunk wire off M6 and M7 in 1,162 shapes beyond the pin-access bound on r15, short M2 to M5 jogs at the tree buffers' pins. Run r17 (`runs/r17_trunk_access.rst`) found the cause, the router's choice of layer for the last stretch into a pin's routing cell inside guides that give it M1 to M5. Cutting those guides to the pins in the global route stage took the detailed route's figure from 167.962 um (r17) to 141.433 um (r18), and r22, which also cuts them before the ECO's routes and has `core_clk` off the first M6 strap pair, read 136.330 um in 1,078 shapes on its detailed route; 423 of those shapes (35.356 um) lie inside a connected cell's outline. No ECO or sign-off run has measured that flow to its end. Not tried: pre-routed access (a via stack from each trunk pin to M6 laid before the detailed route), raising the buffer-to-buffer joins and the pieces that join no pin to M6, and straightening the stacks on the routed database as a scripted stage with the router's DRC check after it.
+- Setup at SS, functional mode: -4.1 ps on 8 endpoints on release run r23, from the input `mem_req_ready` into `tracker/mem_req_addr[39]` and its neighbours, where the ECO's own extraction and timer read +2.9 ps after its second round. The ECO repairs to a 5 ps setup margin before its route, and its route took 2.5 ps back; sign-off reads 7 ps less again. Not tried: a larger ECO setup margin, or a third round.
+- Trunk layers: 142.154 um of clock trunk wire off M6 and M7 in 1,043 shapes beyond the pin-access bound on r23's final database (r15: 214.7 um): 78 um in the trunk buffers' pin stacks (pieces longer than their layer's bound), 46 um in joins below M6 between neighbouring trunk cells (buffer to buffer, buffer to the tree's dummy loads, delay buffer to delay buffer) and 18 um in pieces that join no pin. Attempts at the cause: the trunk nets' guides below M6 cut to their pins (r18), the same cut before the ECO's routes with `core_clk` off the first M6 strap pair (r22, r23), and via stacks laid on each trunk pin before the route, which the router took as the nets' finished routes (a probe on r22's global route, `runs/r23_release.rst`). Not tried: each pin's guides below M6 shrunk to one stack place (`PROBE_POINTS` in the trunk route probe, written but not run), joins kept apart by placement, and straightening the stacks on the routed database as a scripted stage with the router's DRC check after it.
+- The detailed route of r23 took 12 passes and 96 minutes (r22: 6 and 78) with about 2,900 more buffers from the 80 um wire limit, and the ECO's route sessions still stop once a round on DRT-1231 at `cfg/hit_base_low[24]$_DFF_P_/SE`, which costs about 18 minutes.
 - Routability changes (lower placement density, the six- and seven-pin AND-OR cells out of synthesis) were tried in r12 and turned back (`runs/r12_routability.rst`); the routes of r11, r13, r14 and r15 converged without them.
 - The design is about 1.8 times the original estimate of 50,000 instances at the smallest accepted tracker. `make check-layout` holds the placed count to the measured synthesis plus 10%.
 - The whole sign-off run's constraint audit traces each of the 1,447 ports alone in each of its six mode and corner sessions; it took most of r7's 2 h 9 min and r11's 56.5 minutes, and r14's and r15's whole runs took 27 and 35 minutes on this machine with 8 jobs. Nothing in the project's files sets this.
 - Review item DR-7 (`doc/design_review.rst`) is closed by r11 and met again on r15 (329.6 ps and 49.7 ps at SS after routing, clock pin slew 46.8 ps at TT). DR-8 and R-7 have r15's static drop, 1.91% on VDD and 1.95% on VSS, the same as r11's and r14's.
 - Clock gating is explicit only: `hou_clock_gate` on the tracker's entry keys and lookup queue and on the configuration registers.
-- Runtime: r15's one `make signoff` from a clean checkout took 4 h 45 min on 8 threads: 2.8 minutes (synthesis), 1.6 (floorplan), 7.1 (global placement), 2.8 (rest of placement), 7.1 (clock tree), 14.0 (global route stage), 69.1 (detailed route and fill; peak 36.3 GB in r14), 113.2 (ECO stage: round one 72.1 with a route session stopped by DRT-1231, round two 41.0; each route session about 33 minutes at 36.4 GB peak), 5.8 (final stage), 35.1 (whole sign-off run) and 26 minutes for the own checks and the views. That is within the 7 hours asked for. CI's dry run took 12.6 minutes on commit decb181, beside run r22's ECO.
+- Runtime: r15's one `make signoff` from a clean checkout took 4 h 45 min on 8 threads: 2.8 minutes (synthesis), 1.6 (floorplan), 7.1 (global placement), 2.8 (rest of placement), 7.1 (clock tree), 14.0 (global route stage), 69.1 (detailed route and fill; peak 36.3 GB in r14), 113.2 (ECO stage: round one 72.1 with a route session stopped by DRT-1231, round two 41.0; each route session about 33 minutes at 36.4 GB peak), 5.8 (final stage), 35.1 (whole sign-off run) and 26 minutes for the own checks and the views. That is within the 7 hours asked for. r23's `make signoff` took 5 h 24 min (stage times in the Release 1.1 section). CI's dry run took 12.6 minutes on commit decb181, beside run r22's ECO.
 
 ## Building
 

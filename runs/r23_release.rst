@@ -255,3 +255,75 @@ Against r22's flow before its ECO (136.330 um in 1,078 shapes) the ECO's two
 rounds added about 6 um. 78 um (55%) is in the stacks at the pins, 46 um
 (32%) in joins between neighbouring trunk cells and 18 um in pieces that join
 no pin; the trunk layer rule is not met.
+
+Whole sign-off run
+------------------
+
+``make signoff`` ran the whole sign-off run on the final database (08:06 to
+08:34) with the ``signoff/pending`` of commit 7507d41, which still held the
+slew row:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 14 items passed, 352 s
+         fail pending/slew/*: nothing fails under the pending row llama_hou:electrical:slew/*: remove the row
+   FAIL  slack        35 of 36 items passed, 358 s
+         fail setup/func/SS: -0.004108 ns (at least 0), mem_req_ready to tracker/mem_req_addr[39]$_DFFE_PP_/D; 8 of 28262 endpoints miss, by 0.01121 ns in all
+   PASS  lvs          7 of 7 items passed, 361 s
+   PASS  ir           2 of 2 items passed, 823 s
+   PASS  routing      5 of 5 items passed, 1075 s
+   PASS  drc          3 of 3 items passed, 1330 s
+   PASS  clocks       16 of 16 items passed, 1679 s
+   FAIL  record       26 of 27 items passed, 0 s
+         fail cell_area_um2: 13364, recorded as 12738 (within 255)
+   SIGNOFF FAIL llama_hou (not signed off): 25 passed; failed: slack, electrical, record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Slew is met: the electrical group fails only on the slew row, under which
+nothing fails any more, and the row is removed. Setup misses at SS in
+functional mode by 4.1 ps on 8 endpoints, all from the input ``mem_req_ready``
+into the tracker's ``mem_req_addr`` registers, where the ECO's own extraction
+read +2.9 ps after its second round; it is listed in ``signoff/pending``.
+Hold +5.8 ps at FF, +12.9 at TT, +23.7 at SS; setup +112.7 ps at TT and
++170.1 at FF; shift mode +791.4 ps at SS. Static drop 1.95% (13.7 mV) at 87.6
+mW, DRC clean outside the stock classes (44,463 markers in them), LVS clean,
+clock pin slew 57.3 ps, 95,590 placed cells. The record check failed on cell
+area (13,364 against r15's 12,738 um2, the wire limit's buffers), and
+``runs/signoff.csv`` was recorded from r23 by ``signoff run --record`` in a run
+of its own (SIGNOFF FAIL on slack and the slew row, record not compared).
+
+Own checks and views
+--------------------
+
+.. code-block:: text
+
+   corner SS: core_clk insertion 329.7 ps, skew 45.4 ps (registers 45.4, macros 19.5), macro gate faults 0, reg_clk insertion 77.1 ps, skew 4.5 ps, PASS
+   corner TT: core_clk insertion 268.0 ps, skew 39.4 ps (registers 39.4, macros 17.4), macro gate faults 0, reg_clk insertion 59.2 ps, skew 4.5 ps, PASS
+   corner FF: core_clk insertion 237.0 ps, skew 38.7 ps (registers 38.7, macros 16.3), macro gate faults 0, reg_clk insertion 50.2 ps, skew 4.8 ps, PASS
+   PASS SLVT share: 1384 of 95590 standard cells, 1.45%, limit 28%
+   PASS placed cells: 95590 standard cells placed, planned 89982 with 10% for repair, at most 98980
+   scan-shift: PASS
+   xcheck: PASS
+   FAIL clock trunk layers: 1043 shapes off M6 and M7
+   HANDOFF CHECK PASS: 17 passed, 0 failed
+
+``make signoff`` ended at 09:02:14, 5 h 24 min after it started, with exit
+status 2 from the sign-off verdict and the compliance failure.
+
+Release verdict
+---------------
+
+``signoff run signoff/llama_hou.toml --release`` ran once on r23's results
+(09:38 to 10:11, 8 jobs), with ``signoff/pending`` and ``runs/signoff.csv`` of
+commit 8e657db:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 574 s
+   FAIL  slack        35 of 36 items passed, 580 s
+         fail setup/func/SS: -0.004108 ns (at least 0), mem_req_ready to tracker/mem_req_addr[39]$_DFFE_PP_/D; 8 of 28262 endpoints miss, by 0.01121 ns in all [open: ...]
+   PASS  record       27 of 27 items passed, 0 s
+   SIGNOFF FAIL llama_hou (not signed off): 27 passed; failed: slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The release fails on the setup item alone (a release allows nothing open);
+slew, which failed release 1.0, passes. The compliance report's trunk layer
+rule, the project's own check, is not met either.

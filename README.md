@@ -6,7 +6,7 @@ Llama-HOU is the hit-object and deferred-invoke unit of a ray-tracing shader cor
 
 **The block is not signed off.** Release 1.1 is run r23 (`runs/r23_release.rst`): one `make signoff NUM_CORES=8` from a fresh clone of commit 7507d41 with an empty build folder, through every stage, the post-route ECO in two rounds, GDS, the whole sign-off run, the project's own checks and the hand-off views, in 5 h 24 min. Slew is now met: no slew, capacitance or fanout violation at SS, TT or FF in either mode, since the global route stage keeps every net's wire within 80 um of its driver (r15: 25 pins at SS). Two targets still miss, each listed in `signoff/pending` with its figure, cause and attempts: setup at SS in functional mode, -4.1 ps on 8 endpoints from the input `mem_req_ready` (the ECO's own timer read +2.9 ps), and the clock trunk layer rule, with 142.154 um of trunk wire off M6 and M7 in the compliance report. Every layout figure below is r23's unless a row names another run; release 1.0 (r15) stays below as its record.
 
-RELEASE_VERDICT
+`signoff run --release` on r23's results gave **SIGNOFF FAIL** on one item, setup at SS: 27 checks passed, electrical (slew) and record among them.
 
 RTL freeze: the RTL in `rtl/` is frozen as of commit d360441, which set the tracker to 32 entries. A later RTL change needs a reason from a report, a review row or a failing test, named in its commit.
 
@@ -14,7 +14,7 @@ RTL freeze: the RTL in `rtl/` is frozen as of commit d360441, which set the trac
 
 - Run: r23, one uninterrupted `make signoff NUM_CORES=8` (8 threads, confined to 8 of the 15 cores) from a fresh clone of commit 7507d41 with an empty build folder, started at 03:38 UTC; `runs/r23_release.rst` gives each stage's time and lines.
 - Time: synthesis to the end of the clock tree 27.5 min; global route stage 28.2 min; detailed route and fill 95.8 min (12 passes, 36.7 GB peak); ECO 111 min (round one 74.4 min with a route session stopped by DRT-1231, round two about 37); final stage 5 min; whole sign-off run 28 min; own checks and views 28 min. 5 h 24 min in all, within the 7 hours asked for.
-- Verdict: the whole sign-off run inside `make signoff` (commit 7507d41, with its pending rows) gave SIGNOFF FAIL: slack failed on setup at SS (-4.1 ps), electrical only on the slew pending row under which nothing fails any more (since removed), and record on the cell area (since recorded). `runs/signoff.csv` was recorded from r23 by `signoff run --record` in a run of its own. RELEASE_LINE
+- Verdict: the whole sign-off run inside `make signoff` (commit 7507d41, with its pending rows) gave SIGNOFF FAIL: slack failed on setup at SS (-4.1 ps), electrical only on the slew pending row under which nothing fails any more (since removed), and record on the cell area (since recorded). `runs/signoff.csv` was recorded from r23 by `signoff run --record` in a run of its own. `signoff run signoff/llama_hou.toml --release` then ran once on r23's results (commit 8e657db's pending rows and record, 33 minutes): **SIGNOFF FAIL**, 27 passed, failed: slack, on the listed setup item alone.
 - Delivered files (in `build/flow/results/asap7/llama_hou/base/handoff`, read back by `make handoff-check`: HANDOFF CHECK PASS, 17 passed): the same 18 files as release 1.0, built from r23's final database.
 
 ## Release 1.0
@@ -53,7 +53,7 @@ The bench, coverage and mutant figures come from the whole sign-off run of relea
 | scan chains | every chain shifts | every chain flushed on the final netlist (`make scan-shift`: PASS) | r23 | met |
 | static IR drop | 2.5% per rail, sources on M8 | 1.95% (13.7 mV) at 87.6 mW, fed at the M8 supply pins | r23 sign-off | met |
 | compliance report (trunk layers, reserved M7, padding) | no trunk wire off M6/M7 beyond pin access, nothing within the spacing of a reserved track, no padding violation | 142.154 um of trunk wire off M6/M7 in 1,043 shapes beyond the pin-access bound (r15: 214.7 um); 0 shapes on reserved M7 tracks; 0 padding violations | r23 | **not met** (trunk layers) |
-| sign-off | SIGNOFF PASS | SIGNOFF_CELL | r23 release run | **not met** |
+| sign-off | SIGNOFF PASS | `--release`: SIGNOFF FAIL, 27 checks passed, slack failed on its listed setup item only (release 1.0: electrical, on slew). The whole sign-off run inside `make signoff` took 28 minutes with 8 jobs | r23 release run | **not met** |
 
 ## What is done and what is open
 
@@ -93,7 +93,7 @@ Open:
 - The whole sign-off run's constraint audit traces each of the 1,447 ports alone in each of its six mode and corner sessions; it took most of r7's 2 h 9 min and r11's 56.5 minutes, and r14's and r15's whole runs took 27 and 35 minutes on this machine with 8 jobs. Nothing in the project's files sets this.
 - Review item DR-7 (`doc/design_review.rst`) is closed by r11 and met again on r15 (329.6 ps and 49.7 ps at SS after routing, clock pin slew 46.8 ps at TT). DR-8 and R-7 have r15's static drop, 1.91% on VDD and 1.95% on VSS, the same as r11's and r14's.
 - Clock gating is explicit only: `hou_clock_gate` on the tracker's entry keys and lookup queue and on the configuration registers.
-- Runtime: r15's one `make signoff` from a clean checkout took 4 h 45 min on 8 threads: 2.8 minutes (synthesis), 1.6 (floorplan), 7.1 (global placement), 2.8 (rest of placement), 7.1 (clock tree), 14.0 (global route stage), 69.1 (detailed route and fill; peak 36.3 GB in r14), 113.2 (ECO stage: round one 72.1 with a route session stopped by DRT-1231, round two 41.0; each route session about 33 minutes at 36.4 GB peak), 5.8 (final stage), 35.1 (whole sign-off run) and 26 minutes for the own checks and the views. That is within the 7 hours asked for. r23's `make signoff` took 5 h 24 min (stage times in the Release 1.1 section). CI's dry run took 12.6 minutes on commit decb181, beside run r22's ECO.
+- Runtime: r15's one `make signoff` from a clean checkout took 4 h 45 min on 8 threads: 2.8 minutes (synthesis), 1.6 (floorplan), 7.1 (global placement), 2.8 (rest of placement), 7.1 (clock tree), 14.0 (global route stage), 69.1 (detailed route and fill; peak 36.3 GB in r14), 113.2 (ECO stage: round one 72.1 with a route session stopped by DRT-1231, round two 41.0; each route session about 33 minutes at 36.4 GB peak), 5.8 (final stage), 35.1 (whole sign-off run) and 26 minutes for the own checks and the views. That is within the 7 hours asked for. r23's `make signoff` took 5 h 24 min (stage times in the Release 1.1 section). CI's dry run took 9.4 minutes on commit 8e657db (8 of 8 passed), beside the release check of r23.
 
 ## Building
 
@@ -101,7 +101,7 @@ Required tools: the machine's `signoff` command, which is the project's sign-off
 
 | command | what it does | time on 4 to 8 threads |
 |---|---|---|
-| `bash .ci/run` | everything CI checks | 12.6 min (commit decb181) |
+| `bash .ci/run` | everything CI checks | 9.4 min (commit 8e657db) |
 | `make bench` | lock, design, bench, mutants and coverage sign-off | about 15 min |
 | `make bench-assert`, `make bench-assert-bad` | every bench run with the RTL's assertions (Verilator `--assert`), and the same on a tracker with a stale-candidate fault, which must fail | about a minute each |
 | `make synth`, `make floorplan`, `make global-place`, `make place` | the flow stages, under `build/flow` | 3.1, 1.6, 7.3 and 3.1 min (r14) |

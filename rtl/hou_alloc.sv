@@ -14,10 +14,12 @@ module hou_alloc
 
   // traversal
   input  logic                   object_valid,
+  input  logic                   object_spare,
   output logic                   object_take,
   output logic [HANDLE_BITS-1:0] object_handle,
   output logic                   free_one,
   output logic                   free_two,
+  output logic                   free_three,
   output logic                   trav_handle_valid,
   output logic [HANDLE_BITS-1:0] trav_handle,
 
@@ -105,10 +107,12 @@ module hou_alloc
   logic [1:0] select_pool;
 
   // construct from a pool
-  // A construct takes another pool than traversal's, else a released handle
-  // that has not yet rejoined its pool, and only then traversal's pool, which
-  // makes traversal wait a cycle. So a construct gets NO_HANDLE only with no
-  // handle free at all.
+  // A construct takes a pool handle only while the pools hold more handles than
+  // the objects waiting in the traversal skid, each of which is owed one. It
+  // takes another pool than traversal's, else a released handle that has not
+  // yet rejoined its pool, and only then traversal's pool, which makes
+  // traversal wait a cycle. Without a spare pool handle it takes a released
+  // handle, and gets NO_HANDLE only with none of those either.
   logic [POOLS-1:0] construct_open;
   logic             construct_other;
   logic [1:0]       other_pool;
@@ -116,6 +120,7 @@ module hou_alloc
   logic             construct_from_pool;
   logic [1:0]       construct_pool;
   logic             released_any;
+  logic             pool_spare;
 
   always_comb begin
     for (int p = 0; p < POOLS; p++) begin
@@ -134,14 +139,14 @@ module hou_alloc
   end
 
   assign construct_steals = !construct_other && !released_any && select_valid && next_valid[select_pool];
-  assign construct_from_pool = construct_other || construct_steals;
+  assign construct_from_pool = (construct_other || construct_steals) && pool_spare;
   assign construct_pool = construct_other ? other_pool : select_pool;
 
   assign object_handle = {next_slot[select_pool], select_pool};
   assign object_take = object_valid
                     && select_valid
                     && !(shader_touch && shader_touch_bank == select_pool[0])
-                    && !(construct_request && construct_steals);
+                    && !(construct_request && construct_steals && pool_spare);
 
   // released handles
   // A released handle waits here until its RELEASE leaves the shader data
@@ -265,6 +270,12 @@ module hou_alloc
                          - COUNT_BITS'(construct_request && construct_from_pool);
   assign free_one = free_count_next != '0;
   assign free_two = free_count_next > COUNT_BITS'(1);
+  assign free_three = free_count_next > COUNT_BITS'(2);
+
+  // pool handles beyond those owed to the objects in the skid
+  assign pool_spare = object_spare ? free_count > COUNT_BITS'(2)
+                    : object_valid ? free_count > COUNT_BITS'(1)
+                    : free_count != '0;
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
@@ -345,5 +356,9 @@ module hou_alloc
 
   count_in_range: assert property (@(posedge core_clk) disable iff (core_reset)
     free_count <= COUNT_BITS'(HANDLES));
+
+  // every object in the skid has a pool handle
+  objects_covered: assert property (@(posedge core_clk) disable iff (core_reset)
+    free_count >= COUNT_BITS'(object_valid) + COUNT_BITS'(object_spare));
 
 endmodule

@@ -27,6 +27,7 @@ module hou_shader
   // allocator
   output logic [HANDLE_BITS-1:0]                    decide_handle,
   input  logic                                      decide_allocated,
+  output logic                                      construct_accept,
   output logic                                      construct_request,
   input  logic                                      construct_granted,
   input  logic [HANDLE_BITS-1:0]                    construct_handle,
@@ -122,6 +123,7 @@ module hou_shader
   logic [127:0] request;
 
   assign accept = shader_req_valid && shader_req_ready;
+  assign construct_accept = accept && shader_req_data[2:0] == OP_CONSTRUCT;
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin

@@ -2,8 +2,10 @@
 //
 // We hold up to two objects, so trav_ready can leave a register. The port takes
 // an object only while the allocator has a free handle for it beyond those
-// already owed to the objects held here. The head object is written to its bank
-// and index macro in the cycle the allocator takes it.
+// already owed to the objects held here and to a CONSTRUCT accepted in the
+// cycle before, which takes its handle in the cycle of this object's
+// acceptance. The head object is written to its bank and index macro in the
+// cycle the allocator takes it.
 module hou_trav_in
   import hou_pkg::*;
 (
@@ -18,9 +20,14 @@ module hou_trav_in
   // free handles after this cycle
   input  logic         free_one,
   input  logic         free_two,
+  input  logic         free_three,
+
+  // a CONSTRUCT accepted at the end of this cycle
+  input  logic         construct_accept,
 
   // head object
   output logic         object_valid,
+  output logic         object_spare,
   input  logic         object_take,
   output logic [255:0] object_ray,
   output logic [255:0] object_hit,
@@ -35,6 +42,7 @@ module hou_trav_in
 
   assign accept = trav_valid && trav_ready;
   assign object_valid = head_valid;
+  assign object_spare = spare_valid;
 
   // entry moves
   logic head_load;
@@ -89,13 +97,14 @@ module hou_trav_in
 
   // port ready
   // Every object held needs its own handle, so with one object held after
-  // this cycle we ask for two free handles.
+  // this cycle we ask for two free handles, and for one more while a CONSTRUCT
+  // is accepted, whose decide stage is the next cycle.
   logic ready_next;
 
   always_comb begin
     case ({head_valid_next, spare_valid_next})
-      2'b00:   ready_next = free_one;
-      2'b10:   ready_next = free_two;
+      2'b00:   ready_next = construct_accept ? free_two : free_one;
+      2'b10:   ready_next = construct_accept ? free_three : free_two;
       default: ready_next = 1'b0;
     endcase
   end

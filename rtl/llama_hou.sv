@@ -76,7 +76,10 @@ module llama_hou
   // traversal intake
   logic                   free_one;
   logic                   free_two;
+  logic                   free_three;
+  logic                   construct_accept;
   logic                   object_valid;
+  logic                   object_spare;
   logic                   object_take;
   logic [HANDLE_BITS-1:0] object_handle;
   logic [255:0]           object_ray;
@@ -91,7 +94,10 @@ module llama_hou
     .trav_data         (trav_data),
     .free_one          (free_one),
     .free_two          (free_two),
+    .free_three        (free_three),
+    .construct_accept  (construct_accept),
     .object_valid      (object_valid),
+    .object_spare      (object_spare),
     .object_take       (object_take),
     .object_ray        (object_ray),
     .object_hit        (object_hit),
@@ -126,10 +132,12 @@ module llama_hou
     .core_clk           (core_clk),
     .core_reset         (core_reset),
     .object_valid       (object_valid),
+    .object_spare       (object_spare),
     .object_take        (object_take),
     .object_handle      (object_handle),
     .free_one           (free_one),
     .free_two           (free_two),
+    .free_three         (free_three),
     .trav_handle_valid  (trav_handle_valid),
     .trav_handle        (trav_handle),
     .shader_touch       (shader_touch),
@@ -242,6 +250,7 @@ module llama_hou
     .shader_rsp_data         (shader_rsp_data),
     .decide_handle           (decide_handle),
     .decide_allocated        (decide_allocated),
+    .construct_accept        (construct_accept),
     .construct_request       (construct_request),
     .construct_granted       (construct_granted),
     .construct_handle        (construct_handle),

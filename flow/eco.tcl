@@ -97,14 +97,17 @@ proc record_figures {label} {
   utl::info FLW 916 "$label: [lindex $electrical 0] slew and [lindex $electrical 1] capacitance violations."
 }
 
+# Setup counts as missed below the gap between this extraction and sign-off's: on release run r23
+# the ECO read +2.9 ps at SS after its second round where sign-off read -4.1 ps.
+set setup_gap 7
 proc violated {label} {
-  global figures
+  global figures setup_gap
   if {[tcl::mathop::+ {*}[dict get $figures $label electrical]] > 0} {
     return 1
   }
   foreach corner {slow fast} {
     lassign [dict get $figures $label $corner] setup - hold -
-    if {$setup < 0 || $hold < 0} {
+    if {$setup < ($corner eq "slow" ? $setup_gap : 0) || $hold < 0} {
       return 1
     }
   }
@@ -495,8 +498,8 @@ step "design repair"
 # that straddle a routing cell's edge (tracker/_07342_ and tracker/net15981), so rebuffering stopped
 # with RSZ-0074. Setup is repaired by sizing, threshold voltage and pin swaps, which keep every net.
 # The margin covers the difference between the global router's estimate of a changed net and its
-# detailed route.
-repair_timing -setup -setup_margin 5 -repair_tns 10 -skip_buffering -skip_buffer_removal -skip_gate_cloning \
+# detailed route (about 2 ps on r23), and the gap to sign-off's timing.
+repair_timing -setup -setup_margin [expr {$setup_gap + 5}] -repair_tns 10 -skip_buffering -skip_buffer_removal -skip_gate_cloning \
   -verbose
 step "setup repair"
 

@@ -11,7 +11,12 @@ what the testbench and the reference model are written from.
 Every port but the register port is synchronous to ``core_clk`` and is sampled
 on its rising edge. A valid/ready transfer happens in a cycle where both are
 high. A valid output stays high, with its data unchanged, until it is taken.
-Ports named "always taken" have no ready.
+A request that has not been taken may be withdrawn or changed. Ports named
+"always taken" have no ready.
+
+Cycles are counted from an edge. Cycle n after an edge begins n edges after
+it, so a register loaded at that edge shows in cycle 0, and at most n cycles
+after means high by cycle n.
 
 Ports
 -----
@@ -35,7 +40,8 @@ Ports
    * - ``reg_clk``
      - in
      - 1
-     - register port clock, 100 MHz, asynchronous to ``core_clk``
+     - register port clock, 100 MHz, asynchronous to ``core_clk``;
+       ``core_clk`` must run at least five times as fast as ``reg_clk``
    * - ``reg_rst_n``
      - in
      - 1
@@ -220,8 +226,13 @@ Once all three are readable, ``trav_handle_valid`` is high for one cycle with
 ``trav_handle``. Handles come out in acceptance order, exactly one for each
 accepted object. An object accepted while a handle is free for it is reported
 at most 6 cycles after acceptance. ``trav_ready`` is low while
-no handle is free for traversal, and while the core is in reset. With free
-handles in both banks the port takes one object every cycle.
+no handle is free for traversal, and while the core is in reset. A handle
+owed to an accepted object is not free for anything else. A CONSTRUCT takes
+its handle in the cycle after the edge that accepted it, so ``trav_ready`` is
+also low in that cycle unless a handle is free for both. With at least three
+free handles, spread over both banks, the port takes one object every cycle.
+A released handle is free for traversal from the cycle of the RELEASE's
+response. A CONSTRUCT may take it earlier.
 
 From the cycle in which its handle is reported, an object can be queried,
 modified, invoked and released. Traversal and a shader construct may allocate
@@ -271,7 +282,8 @@ for one cycle for each response.
      - tag of the request
    * - [127:32]
      - data: the group's bits for QUERY (lowest bit at [32], zero above the
-       group), the index word in [95:32] for INDEX_QUERY, zero otherwise
+       group), the index word in [95:32] for INDEX_QUERY, zero otherwise, and
+       on every status but OK
 
 .. list-table:: Field groups
    :header-rows: 1
@@ -310,7 +322,8 @@ MODIFY
 CONSTRUCT
   Allocates a handle and writes a new object: ray word zero, hit word zero but
   for its type and, for a MISS, its miss index. The response gives the handle.
-  With no free handle the status is NO_HANDLE and nothing changes.
+  With no free handle the status is NO_HANDLE and nothing changes. A handle
+  owed to an accepted traversal object is not free for a CONSTRUCT.
 
 RELEASE
   Frees the handle.
@@ -410,13 +423,13 @@ waves is free.
 Rate. Invokes of records that are already held, in waves with no invoke
 waiting on a fetch, launch at two a cycle. An invoke whose record is being
 fetched waits, and so does every later invoke of its wave. Waiting invokes
-leave at one a cycle, in acceptance order over all waves, so a wave behind
-a waiting invoke of another wave can be held up too. Once the waiting invokes
+leave at one a cycle, so a wave behind a waiting invoke of another wave can be
+held up too. Once the waiting invokes
 have left, launches return to two a cycle.
 
-Latency. With ``launch_ready`` high, no waiting invoke in its wave, and its
-record held, an invoke gives ``launch_valid`` at most 12 cycles after the edge
-that accepted it.
+Latency. With ``launch_ready`` high, its record held, and no invoke of any
+wave waiting when it is accepted, an invoke gives ``launch_valid`` at most 12
+cycles after the edge that accepted it.
 
 Memory port
 -----------
@@ -435,7 +448,9 @@ The tracker has ``TRACKER_ENTRIES`` entries, a parameter of the design that is
 flight, not the rate. At most ``TRACKER_ENTRIES`` reads are outstanding, and
 every tag is below ``TRACKER_ENTRIES``. A miss while every entry is being
 fetched or is still named by an invoke in flight stalls the lookup, and later
-invokes wait behind it, until an entry is released.
+invokes wait behind it, until an entry is released. Which entry a miss takes
+is free. It may evict a held record that no invoke in flight names, also while
+other entries are free.
 
 Registers
 ---------
@@ -479,7 +494,9 @@ start once ``csr_ack`` is low.
        write 1 to [2] to clear it; other bits zero
 
 A write to a LOW half is held until the write of its HIGH half, which puts both
-halves in force in the same core cycle. Reads return the values in force. An
+halves in force in the same core cycle. A HIGH write puts in force the last
+LOW half written, which is the one in force if none was written since the last
+HIGH. Reads return the values in force. An
 invoke takes the base and stride in force at its first address stage, about
 three cycles after its acceptance, so an invoke accepted while a base is being
 written uses either the whole old base or the whole new one. All configuration
@@ -491,10 +508,11 @@ acknowledge fetches its record again. Invokes that were waiting on an entry
 that was fetching still launch with that fetch's fields. A flush takes effect
 within a few cycles even while invokes arrive every cycle.
 
-STATUS is answered from the ``reg_clk`` domain at once, also during a core
-reset. Idle means that no object, request, invoke or launch is in progress and
-no read is outstanding. Every other access waits while the core is in reset
-and completes after it ends.
+A STATUS read is answered from the ``reg_clk`` domain at once, also during a
+core reset. A STATUS write waits like the other accesses. Idle means that no
+object, request, invoke or launch is in progress and no read is outstanding,
+and idle reads 0 while the core is in reset. Every access but a STATUS read
+waits while the core is in reset and completes after it ends.
 
 Resets
 ------
@@ -516,7 +534,9 @@ reset is handled as on a new block.
 
 A register reset (``reg_rst_n`` low) alone drops ``csr_ack`` and abandons the
 access in progress. A write abandoned that way may or may not take effect. The
-core keeps running and keeps its configuration. Once ``reg_rst_n`` is high
+core keeps running and keeps its configuration. A LOW half that waits for its
+HIGH stays waiting. A request still high when a register reset ends starts a
+new access. Once ``reg_rst_n`` is high
 again, a new access completes normally.
 
 Both resets together act as a power-on reset.
@@ -560,7 +580,8 @@ Resources shared by requests
    * - a base written in two halves while invokes are in flight
      - each invoke uses the old or the new 64-bit base, never a mix
    * - traversal and CONSTRUCT in the same cycle
-     - both allocate, with different handles
+     - both allocate, with different handles; with one handle free, the object
+       gets it and the CONSTRUCT gets NO_HANDLE
    * - traversal and a shader request to the same bank
      - both proceed; traversal is not slowed
    * - a QUERY or MODIFY in the cycle after a traversal handle is reported

@@ -79,12 +79,18 @@ An accepted object waits in the two-entry skid for one cycle at most while a
 handle is free. The allocator keeps a prefetched next handle for each of its
 four pools and picks a pool in the bank that the shader pipeline's next
 request will not use, so the object's ray and hit words go into its bank and
-its index word into its index macro in the cycle after acceptance.
-``trav_handle_valid`` follows a cycle later, when all three words are
+its index word into its index macro in cycle 0 after the accepting edge.
+``trav_handle_valid`` is high in cycle 1, when all three words are
 readable. A traversal handle counts as allocated for requests and invokes
 accepted in its report cycle and later, so an invoke of a handle that
 traversal has taken but not yet reported is an ERROR. ``trav_ready`` is low
-while the pools hold no more handles than the objects already waiting. When
+while the pools hold no more handles than the objects already waiting, and a
+CONSTRUCT being accepted counts as one more object, since it takes its handle
+in the next cycle. In its decide stage a CONSTRUCT takes a pool handle only
+while the pools hold more handles than the objects in the skid, else a
+released handle that has not yet rejoined its pool, else it gets NO_HANDLE.
+So with one handle free, an object accepted at the same edge as a CONSTRUCT
+gets it. When
 only one bank has free handles and an object waits, the shader pipeline holds
 back requests that would touch that bank. When a CONSTRUCT takes the last
 handle of a pool, traversal waits a cycle, which is why the report bound is
@@ -101,7 +107,8 @@ Shader pipeline
 A request is decided in the cycle after acceptance (status, allocation
 change, construct handle), waits in a short queue while its bank or a modify
 of the same handle is busy, then reads its bank or index macro, merges and
-writes back, and responds five cycles after acceptance when nothing waits.
+writes back, and responds in cycle 4 after the accepting edge when nothing
+waits.
 INDEX_MODIFY reads the index word through the index read port and writes back
 the word with the explicit record index and flag, so the object type is kept.
 A shader index read that finds its index macro busy with an invoke read holds
@@ -179,9 +186,14 @@ Register port
 bits, and carries every other access to ``hou_cfg`` as a level request through
 a two-flop synchronizer, with the address and data held stable by the
 handshake. ``hou_cfg`` answers with a level acknowledge that returns through
-another synchronizer. The crossing relies on ``reg_clk`` being several times
-slower than ``core_clk``, so the core side always sees the gap between two
-requests. After a core reset ``hou_cfg`` serves nothing until it has seen the
+another synchronizer. The crossing needs ``core_clk`` to run at least five
+times as fast as ``reg_clk`` (9 times as built). A register reset can drop the
+request for a single ``reg_clk`` cycle, and an acknowledge that ``hou_cfg``
+raised before it saw the drop stays high for up to four core cycles (two
+synchronizer flops, the sampling edge and its own register). It must be low
+again before ``hou_csr`` samples it for the next access one ``reg_clk`` cycle
+later, else that access takes the abandoned one's acknowledge. The fifth cycle
+is margin for the synchronizer. After a core reset ``hou_cfg`` serves nothing until it has seen the
 request low, and ``hou_csr`` retries an access while STATUS shows the core in
 reset, because a reset could change read data while the register side samples
 it. STATUS bit 1 can therefore stay set for a few ``reg_clk`` cycles after a

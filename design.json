@@ -68,7 +68,8 @@
       "+test=reg_reset",
       "+test=tables",
       "+test=tracker",
-      "+test=counterexamples"
+      "+test=counterexamples",
+      "+test=construct_race"
     ]
   },
   "spec": "doc/interface.rst",

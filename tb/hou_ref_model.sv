@@ -41,6 +41,10 @@ package hou_ref_pkg;
   // Handles released this recently may not be back in their pool yet.
   localparam int RELEASE_SETTLE_CYCLES = 32;
 
+  // An accepted traversal object is reported by this cycle after its accepting edge. The bench samples just
+  // before each edge, so cycle n after the edge of acceptance is sampled n + 1 samples later.
+  localparam int TRAVERSAL_REPORT_CYCLES = 6;
+
   localparam longint NEVER = 64'sh3fff_ffff_ffff_ffff;
 
   // record contents in the memory model
@@ -374,7 +378,10 @@ package hou_ref_pkg;
         return;
       end
       object = traversal_pending.pop_front();
-      if (object.prompt && cycle - object.accept_cycle > 4) begin
+      if (cycle - object.accept_cycle - 1 > TRAVERSAL_REPORT_CYCLES) begin
+        fail($sformatf("handle %0d reported in cycle %0d after its accepting edge, later than cycle %0d", handle,
+                       cycle - object.accept_cycle - 1, TRAVERSAL_REPORT_CYCLES));
+      end else if (object.prompt && cycle - object.accept_cycle > 4) begin
         fail($sformatf("handle %0d reported %0d cycles after acceptance, with free handles", handle,
                        cycle - object.accept_cycle));
       end

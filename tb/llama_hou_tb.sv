@@ -1576,6 +1576,7 @@ module llama_hou_tb;
     `include "tables.svh"
     `include "tracker.svh"
     `include "counterexamples.svh"
+    `include "construct_race.svh"
 
     // end of run
 
@@ -1711,6 +1712,7 @@ module llama_hou_tb;
         "tables": test_tables();
         "tracker": test_tracker();
         "counterexamples": test_counterexamples();
+        "construct_race": test_construct_race();
         default: model.fail($sformatf("unknown test %s", test_name));
       endcase
       end_of_test();

@@ -17,14 +17,15 @@ records back. Each launch packet must match the oldest outstanding invoke of
 its wave, with its type, its line address and launch fields from a return of
 its record. The bench also checks the hold rule on every valid output, that
 readies and valids stay low during a core reset, that traversal takes one
-object a cycle while both banks have free handles, and an age limit on every
+object a cycle while both banks have free handles and reports every object by
+cycle 6 after its accepting edge, and an age limit on every
 invoke, request and object. A run passes when its last line is BENCH PASS.
 
 Runs
 ----
 
-The bench has eleven runs, chosen by plusargs. Together they take about 4 s
-of simulation at 32 entries.
+The bench has twelve runs, chosen by plusargs, which is as many as the sign-off
+bench check takes. Together they take about 4 s of simulation at 32 entries.
 
 .. list-table::
    :header-rows: 1
@@ -73,6 +74,14 @@ of simulation at 32 entries.
    * - ``test=counterexamples``
      - The counterexamples of the tracker protocol models, replayed at the
        ports (Tracker protocol models, Counterexamples).
+   * - ``test=construct_race``
+     - Traversal objects and CONSTRUCTs meeting on the last one to three free
+       handles: at the same edge, the CONSTRUCT one cycle ahead, streams of
+       eight CONSTRUCTs, and two objects waiting in the skid behind a QUERY of
+       their bank. Every object is reported by cycle 6 after its accepting
+       edge, a CONSTRUCT gets NO_HANDLE exactly when the free handles are owed
+       to objects accepted no later than it, and ``trav_ready`` is low while
+       no handle is free for traversal.
 
 Tracker size
 ------------
@@ -135,7 +144,8 @@ The table gives the sign-off bench check at each size. At 32 entries it is
 part of the functional sign-off run on commit f53e683. At 40 and 56 it ran
 alone (``--only design,bench``) on copies of that commit in which only
 ``TRACKER_ENTRIES`` was changed. The check's time includes the Verilator
-build, and the simulation time is the eleven runs together.
+build, and the simulation time is the eleven runs that the bench had then,
+together.
 
 .. list-table:: Bench at each accepted size (commit f53e683)
    :header-rows: 1

@@ -325,6 +325,22 @@ the tool.
      - 35,438 after the first pass, 0 after the twelfth
      - 95,590 placed cells; about 2,900 buffers from the wire limit, 68
        cells in the first ECO round
+   * - r24
+     - commit 611925b from a clean checkout: the RTL mended for the
+       traversal and CONSTRUCT race, the ECO's 12 ps setup margin; again
+       from the global route stage at commit 5d99303 (trunk guide cut that
+       keeps each net's guides joined)
+     - first attempt stopped at the detailed route's guide read (DRT-0218);
+       then through the detailed route into the first ECO round; compliance
+       on the flow's detailed route 154.877 um of trunk wire off M6 and M7
+     - -23.1 (extracted detailed route, before the ECO; +7.3 after the
+       first round's repair, not yet routed)
+     - -0.86 (same)
+     - -9.3 (extracted detailed route, FF, before the ECO)
+     - 0 after the first and the final route
+     - 36,479 after the first pass, 0 after the last
+     - 2,865 hold buffers in the global route stage, 26,513 um\ :sup:`2`;
+       552 cells added in the first ECO round
 
 
 Records: ``r1_trial_placement.rst``, ``r2_outline.rst``, ``r3_ci.rst``,
@@ -333,4 +349,5 @@ Records: ``r1_trial_placement.rst``, ``r2_outline.rst``, ``r3_ci.rst``,
 ``r11_tracker32.rst``, ``r11_route.rst``, ``r12_routability.rst``,
 ``r13_trunk_rule.rst``, ``r14_release.rst``, ``r15_release.rst``,
 ``r16_wire_model.rst``, ``r17_trunk_access.rst``, ``r18_trunk_guides.rst``,
-``r19_bank_row.rst`` (r19 to r21), ``r22_release.rst``, ``r23_release.rst``.
+``r19_bank_row.rst`` (r19 to r21), ``r22_release.rst``, ``r23_release.rst``,
+``r24.rst``.

@@ -8,7 +8,9 @@ Llama-HOU is the hit-object and deferred-invoke unit of a ray-tracing shader cor
 
 `signoff run --release` on r23's results gave **SIGNOFF FAIL** on one item, setup at SS: 27 checks passed, electrical (slew) and record among them.
 
-RTL freeze: the RTL in `rtl/` is frozen as of commit d360441, which set the tracker to 32 entries. A later RTL change needs a reason from a report, a review row or a failing test, named in its commit.
+RTL freeze: the RTL in `rtl/` is frozen as of commit d360441, which set the tracker to 32 entries. A later RTL change needs a reason from a report, a review row or a failing test, named in its commit. Commit e9ee9fd changed it for the failing test `construct_race`: a traversal object accepted with the last free handle, at the same edge as a CONSTRUCT or one edge after it, waited for the next RELEASE, since the CONSTRUCT took that handle. A CONSTRUCT now takes a pool handle only while the pools hold more handles than the objects in the traversal skid, and `trav_ready` asks for one more free handle while a CONSTRUCT is accepted (the plan, Traversal and allocation).
+
+**Layout of the current RTL.** Release 1.1 (r23) and every layout figure below are of the RTL before e9ee9fd. The mended RTL has been synthesized and laid out in run r24 (`runs/r24.rst`), which had not reached sign-off when these files were written; this README gives r24's figures as far as it went, and no sign-off of the current RTL's layout exists yet.
 
 ## Release 1.1
 
@@ -26,7 +28,7 @@ RTL freeze: the RTL in `rtl/` is frozen as of commit d360441, which set the trac
 
 ## Targets and results
 
-The bench, coverage and mutant figures come from the whole sign-off run of release run r23 (commit 7507d41), the same as CI's functional sign-off. The layout figures come from r23 (`runs/r23_release.rst`): its whole sign-off run and own checks on its final database.
+The bench, coverage and mutant figures come from CI's functional sign-off in a dry run on a fresh clone of commit 3ff0dd3, with the current RTL and the twelve bench runs (r23's whole sign-off run, on commit 7507d41, ran the eleven of its time and gave the same coverage and mutant figures to the first decimal). The layout figures come from r23 (`runs/r23_release.rst`): its whole sign-off run and own checks on its final database.
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
@@ -34,9 +36,9 @@ The bench, coverage and mutant figures come from the whole sign-off run of relea
 | launch rate, held records | 200 per 100 cycles | 200 | bench workload, 32 entries | met |
 | held-record invoke to `launch_valid` | at most 12 cycles | 9 | bench workload, 32 entries | met |
 | launch rate after a miss burst | two a cycle again | 200 (182 during the burst) | bench, 32 entries | met |
-| testbench runs | all pass | 11 of 11 runs at 32 entries; also at 40 and 56 entries once (`doc/verification.rst`) | r23 sign-off | met |
-| coverage | 90% of lines and branches | 99.3% of lines, 99.0% of branches | r23 sign-off | met |
-| mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 100%; both survivors shown equivalent in `doc/verification.rst` | r23 sign-off | met |
+| testbench runs | all pass | 12 of 12 runs at 32 entries, `construct_race` among them; the eleven earlier runs also at 40 and 56 entries once (`doc/verification.rst`) | CI dry run, commit 3ff0dd3 | met |
+| coverage | 90% of lines and branches | 99.34% of lines, 98.98% of branches | CI dry run, commit 3ff0dd3 | met |
+| mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 100%; both survivors shown equivalent in `doc/verification.rst` | CI dry run, commit 3ff0dd3 | met |
 | core clock, SS, 5% OCV, 30 ps | no negative slack | -4.1 ps at SS in functional mode on 8 of 28,262 endpoints (11.2 ps in all), from the input `mem_req_ready` into `tracker/mem_req_addr[39]`; +112.7 ps at TT, +170.1 ps at FF; shift mode +791.4 ps at SS (r15: +5.8 ps at SS) | r23 sign-off | **not met** |
 | hold, SS to FF | no negative slack | +5.8 ps at FF, +12.9 ps at TT, +23.7 ps at SS, both modes | r23 sign-off | met |
 | slew | Liberty and SDC limits | no slew, capacitance or fanout violation at SS, TT or FF in either mode; none on the extracted detailed route before the ECO either (r22: 31, r15: 64) | r23 sign-off | met |
@@ -59,16 +61,16 @@ The bench, coverage and mutant figures come from the whole sign-off run of relea
 
 Done:
 - The specification (`doc/plan.rst`, `doc/interface.rst`), the review table (`doc/design_review.rst`) and the tracker protocol models (`model/`, `doc/protocol_models.rst`, `make model`), which were checked with Rumur before the tracker RTL was written.
-- The whole RTL at full size (`rtl/`), frozen, with the eleven macros behind wrappers and the project's own models of the three macro types (`models/`). The tracker size stands once, in `hou_pkg`, at 32 entries.
-- The self-checking testbench and reference model (`tb/`, directed cases in `tests/cases/`, `doc/verification.rst`), eleven runs that take the tracker size from the design and pass at 32, 40 and 56 entries, with the sustained workload giving the rate and latency figures above, and about 99% of lines and branches covered. The two surviving mutants are shown equivalent, with their arguments, in `doc/verification.rst`.
+- The whole RTL at full size (`rtl/`), frozen, changed since for the traversal and CONSTRUCT race (commit e9ee9fd), with the eleven macros behind wrappers and the project's own models of the three macro types (`models/`). The tracker size stands once, in `hou_pkg`, at 32 entries.
+- The self-checking testbench and reference model (`tb/`, directed cases in `tests/cases/`, `doc/verification.rst`), twelve runs that take the tracker size from the design and pass at 32 entries (the eleven earlier ones also at 40 and 56), with the sustained workload giving the rate and latency figures above, and about 99% of lines and branches covered. The two surviving mutants are shown equivalent, with their arguments, in `doc/verification.rst`.
 - `make bench-assert`: every bench run with the RTL's assertions evaluated, including the tracker assertions for DR-1, DR-3 and DR-5, in CI, with its failing case on a tracker that skips the evictable check at use.
 - Constraints for both modes (`constraints/`), and the flow (`flow/`, `Makefile`): designed macro placement, with the bank row of release 1.1 (hit0 and ray1 abutting at their pinless faces, two 21 um pin channels held to 30% in global placement by partial blockages; the plan's Bank row), pins by interface and side, the power grid with M8 supply pins and narrow M7 straps centred on the tracks between the reserved ones, routing obstructions on one M7 track in four, padding before every legalization, scan flops and eight chains stitched by placement in band order and, after the tree, again by clock leaf.
 - The designed `core_clk` tree (`flow/clock_tree.tcl`, `flow/clock_balance.tcl`): root by the pin, an M6/M7 trunk to the die centre under its own routing rule (0.16 um on M6, minimum width with double spacing on M7), an H-tree of four quadrant and sixteen tap buffers over regions of equal register count, the tool's small trees below the taps, clock gates cloned to the leaf level and grown on a tree of their own from a second branch buffer, every group balanced by its mean latency, each macro on its own buffer fed from the level that brings it nearest the register mean, SLVT clock cells, and every clock net above the leaves routed on M6 and M7.
-- The project's own global route stage (`flow/global_route.tcl`): the tree builder's own routing rules taken off its tap nets (with them the router stopped on GRT-0229 in run r21), unbuffered input ports and `scan_en` buffered, trunk cells moved clear of the M5 and M6 straps and fixed, five congestion rounds, slew repair with a 35% margin derived in the plan (Bank row), setup repair, hold repair in bulk rounds with the 6 ps margin that the plan derives, a fresh final route, setup repair on it and one more hold pass, and last the trunk nets' guides below M6 cut to their pins (`flow/trunk_guides.tcl`, since commit d502c05).
-- The post-route ECO stage (`flow/eco.tcl`, `make eco`, between the detailed route and the final stage, in three sessions so that the detailed router never shares memory with the timer): the routed database extracted in a session of its own and read for the slow and the fast corner, then, where setup, hold, slew or capacitance miss, slew repair with buffers of BUFx6f and up (the resizer has no wire estimate for the nets it makes there), setup repair by sizing and threshold voltage only to a 5 ps margin, hold in bulk rounds (the platform's hold buffer HB4xp67 where a pin is short by more than 15 ps and has setup slack to pay for it, BUFx2 elsewhere) and `repair_timing` for what is left, legalization with every unchanged cell locked, the wires of changed nets removed, incremental global route and detailed route in a session of its own (when the router stops on a pin without access, DRT-1231, that pin's net loses its wires too and a new session routes again, three at most; a route that ends with any violation stops the stage), antenna repair, fill, and a last extraction and report. Before its route sessions the trunk nets' guides below M6 are cut to their pins, as in the global route stage. Before its first router command the route session lays a patch of the rule's width over every clock trunk segment wider than its layer's default, since the router reads a routed database's segments at the default width and would otherwise keep only the default spacing from the 0.16 um trunk on M6. When the last report still finds a miss, a second round of the three sessions runs on the ECO's database. The detailed router's own database is kept as `5_route_pre_eco.odb`.
+- The project's own global route stage (`flow/global_route.tcl`): the tree builder's own routing rules taken off its tap nets (with them the router stopped on GRT-0229 in run r21), unbuffered input ports and `scan_en` buffered, trunk cells moved clear of the M5 and M6 straps and fixed, five congestion rounds, slew repair with a 35% margin derived in the plan (Bank row), setup repair, hold repair in bulk rounds with the 6 ps margin that the plan derives, a fresh final route, setup repair on it and one more hold pass, and last the trunk nets' guides below M6 cut to their pins (`flow/trunk_guides.tcl`, since commit d502c05), except a guide whose cut would split its net's guides, with a stop if any trunk net's guides fall apart all the same (since commit 5d99303, after r24's detailed route stopped on DRT-0218).
+- The post-route ECO stage (`flow/eco.tcl`, `make eco`, between the detailed route and the final stage, in three sessions so that the detailed router never shares memory with the timer): the routed database extracted in a session of its own and read for the slow and the fast corner, then, where setup, hold, slew or capacitance miss, slew repair with buffers of BUFx6f and up (the resizer has no wire estimate for the nets it makes there), setup repair by sizing and threshold voltage only to a 12 ps margin (5 ps up to release 1.1), hold in bulk rounds (the platform's hold buffer HB4xp67 where a pin is short by more than 15 ps and has setup slack to pay for it, BUFx2 elsewhere) and `repair_timing` for what is left, legalization with every unchanged cell locked, the wires of changed nets removed, incremental global route and detailed route in a session of its own (when the router stops on a pin without access, DRT-1231, that pin's net loses its wires too and a new session routes again, three at most; a route that ends with any violation stops the stage), antenna repair, fill, and a last extraction and report. Before its route sessions the trunk nets' guides below M6 are cut to their pins, as in the global route stage. Before its first router command the route session lays a patch of the rule's width over every clock trunk segment wider than its layer's default, since the router reads a routed database's segments at the default width and would otherwise keep only the default spacing from the 0.16 um trunk on M6. When the last report still finds a miss, counting SS setup under 7 ps as one, a second round of the three sessions runs on the ECO's database. The detailed router's own database is kept as `5_route_pre_eco.odb`.
 - The project's own checks, each seen to fail on its bad input (the `-bad` targets, together `make checks-bad`): `make check-floorplan` (floorplan and scan targets), `make check-layout` (SLVT share, and placed cells against the corrected plan with 10% for repair), `make clock-report` (insertion and skew over every `core_clk` sink, registers and macro clock pins, at SS, TT and FF, with the clock gate inputs shown apart, and no macro clock behind a gate), `make scan-shift` (every chain flushed in Icarus on the layout netlist), `make compliance` (clock-trunk wire by layer with the pin-access bound that the plan derives, shapes within the spacing of a reserved M7 track, padding) and `make xcheck` (four-state power-up run).
 - Hand-off views for the shader core (`make handoff`, `doc/integration.rst`): the GDS with its layer map, the netlist, a LEF abstract with the reserved M7 tracks open, Liberty models of both modes at SS, TT and FF, SPEF, constraints for integration, the published pin order and the compliance report. `make handoff-check` reads each view back with a tool that uses it and holds its ports to the RTL's. Built and read back on r7's and r11's databases, and on release runs r14's and r15's final databases: 17 files each time, every view read back with its 1,647 ports as in the RTL (`HANDOFF CHECK PASS: 17 passed, 0 failed`). `make signoff` builds and checks them after the sign-off run.
-- CI (`.ci/run`): lock, design, bench, mutants and coverage sign-off, the assertion bench and its failing case, the flow through global placement (without its timing-driven rounds) with its own stops, early sign-off on the placed database, and the floorplan and scan check with its failing case. Dry runs on fresh clones with an empty home passed all 8 steps: commit 6abf724 in 21.5 minutes, commits de56b7f and e64718b in about 20 minutes, and commit e2f74f1, each confined to 6 or 7 cores beside a place-and-route run; commit defe1a0 in 10 minutes on this machine, beside the ECO stage of run r13, and commit d7bda38 in 8.7 minutes on a new machine of the same kind, beside the first stages of release run r14; commit 8f0695e (the ECO route changes) in 10.3 minutes beside two sign-off runs; commit 8e9dfec (this release's flow) in 9.7 minutes beside release run r15's detailed route; on a new machine of the same kind, commit 6f717b7 in 8.1 minutes beside run r17's first stages, commit 1c4bae3 in 8.9 minutes beside run r18's global route, commit 9beacb6 (the trunk guide cut) in 9.6 minutes beside a trunk route probe; on another new machine of the same kind, commit 3a652d3 (the redesigned bank row) beside run r21's placement, and commit decb181 in 12.6 minutes beside run r22's ECO.
+- CI (`.ci/run`): lock, design, bench, mutants and coverage sign-off, the assertion bench and its failing case, the flow through global placement (without its timing-driven rounds) with its own stops, early sign-off on the placed database, and the floorplan and scan check with its failing case. Dry runs on fresh clones with an empty home passed all 8 steps: commit 6abf724 in 21.5 minutes, commits de56b7f and e64718b in about 20 minutes, and commit e2f74f1, each confined to 6 or 7 cores beside a place-and-route run; commit defe1a0 in 10 minutes on this machine, beside the ECO stage of run r13, and commit d7bda38 in 8.7 minutes on a new machine of the same kind, beside the first stages of release run r14; commit 8f0695e (the ECO route changes) in 10.3 minutes beside two sign-off runs; commit 8e9dfec (this release's flow) in 9.7 minutes beside release run r15's detailed route; on a new machine of the same kind, commit 6f717b7 in 8.1 minutes beside run r17's first stages, commit 1c4bae3 in 8.9 minutes beside run r18's global route, commit 9beacb6 (the trunk guide cut) in 9.6 minutes beside a trunk route probe; on another new machine of the same kind, commit 3a652d3 (the redesigned bank row) beside run r21's placement, and commit decb181 in 12.6 minutes beside run r22's ECO; on another new machine of the same kind, commit 3ff0dd3 (the mended RTL and `construct_race`) in 24.4 minutes confined to 3 cores beside run r24's global route stage.
 - Run r7 (`runs/r7_route.rst`): the 40-entry RTL routed to GDS, with the whole sign-off run in both modes at SS, TT and FF made on it to its end.
 - Runs r8 and r10 (`runs/r8_clock_gates.rst`, `runs/r10_htree.rst`): the clock gates on a tree of their own, and the plan's H-tree.
 - Run r11 (`runs/r11_tracker32.rst`, `runs/r11_route.rst`): the 32-entry RTL through the clock tree, the global route stage (no overflow, 1,040 hold buffers against about 4,600 in r8) and the flow's detailed route to zero violations, then the final stage, GDS, the whole sign-off run and the own checks. The clock tree meets 350 ps and 80 ps after routing at SS, TT and FF, LVS is clean, IR drop is within 2.5% on both rails, and every scan chain shifts.
@@ -82,10 +84,11 @@ Done:
 - Runs r19 to r21 (`runs/r19_bank_row.rst`): the redesigned bank row from clean checkouts. r19's global placement showed that the wider channels took other units' cells (448 and 555 um2, against 177 and 153 um2 of the channels' own bank logic), so each pin channel got a partial placement blockage of 30%; r20 stopped in detailed placement on the end caps under those blockages (DPL-0004), which are now removed after global placement; r21 stopped in the global route stage's first route on GRT-0229, a router fault beside the tree builder's own routing rules, which the stage now takes off its tap nets.
 - Run r22 (`runs/r22_release.rst`): the release 1.1 candidate from a clean checkout of commit 8f9b42e, through the global route stage (no overflow, setup +0.10 ps and hold +5.60 ps on the estimate), the detailed route (six passes to zero violations, 78 minutes, 37.6 GB peak) and the first ECO round; stopped in the second round with the working session. `scripts/slew_ratio.tcl` and `scripts/slew_ratio.py` compare slew on the global route's estimate with the extracted route pin by pin: median ratio 1.01 over 26,539 pins, up to 3 on the nets that still cross the bank row.
 - Release run r23 (`runs/r23_release.rst`): release 1.1, one `make signoff` from a clean checkout of commit 7507d41 in 5 h 24 min. The global route stage keeps each net's wire within 80 um of its driver (the plan, Bank row, gives the figures from r22 that led to it), and slew is met at every corner in both modes; hold, the clock tree, LVS, DRC outside the stock classes, IR drop, scan and the hand-off read-back are met; setup at SS (-4.1 ps) and the trunk layer rule are not.
+- Run r24 (`runs/r24.rst`, `runs/r24_route.png`): the mended RTL from a clean checkout of commit 611925b on 12 threads. Its first detailed route stopped on DRT-0218, since the trunk guide cut had split one clock gate branch net's guides. With the cut that keeps each net's guides joined (commit 5d99303) it was run again from the global route stage: no overflow, +0.53 ps and +6.02 ps at the end of the stage, the detailed route to zero violations in 97 minutes (38.9 GB peak), and on its extraction -23.1 ps of setup at SS, -9.3 ps of hold at FF and no slew or capacitance violation before the ECO. Compliance on that route: 154.877 um of trunk wire off M6 and M7.
 - Flow stages are redone when the content of their inputs changes (`scripts/stage_stamps.py`, below).
 
 Open:
-- Setup at SS, functional mode: -4.1 ps on 8 endpoints on release run r23, from the input `mem_req_ready` into `tracker/mem_req_addr[39]` and its neighbours, where the ECO's own extraction and timer read +2.9 ps after its second round. The ECO repairs to a 5 ps setup margin before its route, and its route took 2.5 ps back; sign-off reads 7 ps less again. Not tried: a larger ECO setup margin, or a third round.
+- Setup at SS, functional mode: -4.1 ps on 8 endpoints on release run r23, from the input `mem_req_ready` into `tracker/mem_req_addr[39]` and its neighbours, where the ECO's own extraction and timer read +2.9 ps after its second round. The ECO repaired to a 5 ps setup margin before its route, and its route took 2.5 ps back; sign-off read 7 ps less again. Since commit 611925b the ECO repairs to 12 ps and counts SS setup under 7 ps as a miss that calls its second round; no run has reached the ECO with it yet. Not tried: a third round.
 - Trunk layers: 142.154 um of clock trunk wire off M6 and M7 in 1,043 shapes beyond the pin-access bound on r23's final database (r15: 214.7 um): 78 um in the trunk buffers' pin stacks (pieces longer than their layer's bound), 46 um in joins below M6 between neighbouring trunk cells (buffer to buffer, buffer to the tree's dummy loads, delay buffer to delay buffer) and 18 um in pieces that join no pin. Attempts at the cause: the trunk nets' guides below M6 cut to their pins (r18), the same cut before the ECO's routes with `core_clk` off the first M6 strap pair (r22, r23), and via stacks laid on each trunk pin before the route, which the router took as the nets' finished routes (a probe on r22's global route, `runs/r23_release.rst`). Not tried: each pin's guides below M6 shrunk to one stack place (`PROBE_POINTS` in the trunk route probe, written but not run), joins kept apart by placement, and straightening the stacks on the routed database as a scripted stage with the router's DRC check after it.
 - The detailed route of r23 took 12 passes and 96 minutes (r22: 6 and 78) with about 2,900 more buffers from the 80 um wire limit, and the ECO's route sessions still stop once a round on DRT-1231 at `cfg/hit_base_low[24]$_DFF_P_/SE`, which costs about 18 minutes.
 - Routability changes (lower placement density, the six- and seven-pin AND-OR cells out of synthesis) were tried in r12 and turned back (`runs/r12_routability.rst`); the routes of r11, r13, r14 and r15 converged without them.
@@ -101,7 +104,7 @@ Required tools: the machine's `signoff` command, which is the project's sign-off
 
 | command | what it does | time on 4 to 8 threads |
 |---|---|---|
-| `bash .ci/run` | everything CI checks | 9.4 min (commit 8e657db) |
+| `bash .ci/run` | everything CI checks | 9.4 min (commit 8e657db); 24.4 min on 3 cores (commit 3ff0dd3) |
 | `make bench` | lock, design, bench, mutants and coverage sign-off | about 15 min |
 | `make bench-assert`, `make bench-assert-bad` | every bench run with the RTL's assertions (Verilator `--assert`), and the same on a tracker with a stale-candidate fault, which must fail | about a minute each |
 | `make synth`, `make floorplan`, `make global-place`, `make place` | the flow stages, under `build/flow` | 3.1, 1.6, 7.3 and 3.1 min (r14) |

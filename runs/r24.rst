@@ -113,3 +113,18 @@ too, and the shapes were not split by cause on this route.
 
 ``runs/r24_route.png`` is the flow's detailed route (``make picture`` of
 ``5_3_fillcell``).
+
+First ECO round's route, and where the run was left
+---------------------------------------------------
+
+The round's first route session (23:35 to 23:56) stopped on a pin without
+access, as r23's did, on another scan enable pin:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin tracker/queue_key\[232\]$_DFF_P_/SE does not have access point
+   [WARNING FLW-0914] DRT-1231: 1 more nets (net20542) lose their wires; 5_eco_unrouted.odb is written again for a new session.
+
+A second session started at 23:57. The run was stopped in it to land these
+files, so r24 has no routed ECO, final database, sign-off run or own checks on
+its layout, and its databases were not kept.

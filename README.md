@@ -88,9 +88,10 @@ Done:
 - Flow stages are redone when the content of their inputs changes (`scripts/stage_stamps.py`, below).
 
 Open:
+- The mended RTL (commit e9ee9fd) has no sign-off of its layout. Run r24 was stopped in the first ECO round's second route session (the first stopped on DRT-1231 at `tracker/queue_key[232]$_DFF_P_/SE`) to land these files, and its databases were not kept. The next step is one `make signoff` from a clean checkout of main, then `signoff run --record` and `--release`. Release 1.1 (r23) stands as the record of the RTL before the mend.
 - Setup at SS, functional mode: -4.1 ps on 8 endpoints on release run r23, from the input `mem_req_ready` into `tracker/mem_req_addr[39]` and its neighbours, where the ECO's own extraction and timer read +2.9 ps after its second round. The ECO repaired to a 5 ps setup margin before its route, and its route took 2.5 ps back; sign-off read 7 ps less again. Since commit 611925b the ECO repairs to 12 ps and counts SS setup under 7 ps as a miss that calls its second round; no run has reached the ECO with it yet. Not tried: a third round.
 - Trunk layers: 142.154 um of clock trunk wire off M6 and M7 in 1,043 shapes beyond the pin-access bound on r23's final database (r15: 214.7 um): 78 um in the trunk buffers' pin stacks (pieces longer than their layer's bound), 46 um in joins below M6 between neighbouring trunk cells (buffer to buffer, buffer to the tree's dummy loads, delay buffer to delay buffer) and 18 um in pieces that join no pin. Attempts at the cause: the trunk nets' guides below M6 cut to their pins (r18), the same cut before the ECO's routes with `core_clk` off the first M6 strap pair (r22, r23), and via stacks laid on each trunk pin before the route, which the router took as the nets' finished routes (a probe on r22's global route, `runs/r23_release.rst`). Not tried: each pin's guides below M6 shrunk to one stack place (`PROBE_POINTS` in the trunk route probe, written but not run), joins kept apart by placement, and straightening the stacks on the routed database as a scripted stage with the router's DRC check after it.
-- The detailed route of r23 took 12 passes and 96 minutes (r22: 6 and 78) with about 2,900 more buffers from the 80 um wire limit, and the ECO's route sessions still stop once a round on DRT-1231 at `cfg/hit_base_low[24]$_DFF_P_/SE`, which costs about 18 minutes.
+- The detailed route of r23 took 12 passes and 96 minutes (r22: 6 and 78) with about 2,900 more buffers from the 80 um wire limit, and the ECO's route sessions still stop once a round on DRT-1231 at `cfg/hit_base_low[24]$_DFF_P_/SE`, which costs about 18 minutes (r24: at `tracker/queue_key[232]$_DFF_P_/SE`, 21 minutes).
 - Routability changes (lower placement density, the six- and seven-pin AND-OR cells out of synthesis) were tried in r12 and turned back (`runs/r12_routability.rst`); the routes of r11, r13, r14 and r15 converged without them.
 - The design is about 1.8 times the original estimate of 50,000 instances at the smallest accepted tracker. `make check-layout` holds the placed count to the measured synthesis plus 10%.
 - The whole sign-off run's constraint audit traces each of the 1,447 ports alone in each of its six mode and corner sessions; it took most of r7's 2 h 9 min and r11's 56.5 minutes, and r14's and r15's whole runs took 27 and 35 minutes on this machine with 8 jobs. Nothing in the project's files sets this.

@@ -117,7 +117,10 @@ proc violated {label} {
 # Parasitics of the routed wires, read for each corner, since a single read left a block's hold at
 # the fast corner 6 ps off sign-off's. Reducing them as they are read changed no figure of run r7
 # and saved a gigabyte.
-proc extract {odb} {
+#
+# With a script to run between, the parasitics are read twice: the script reads the constraints
+# after the first read and the second read takes in the output loads that they set.
+proc extract {odb {between ""}} {
   global script
   set spef [file rootname $odb].spef
   set ::env(ECO_EXTRACT) [list $odb $spef]
@@ -130,6 +133,12 @@ proc extract {odb} {
   step "extraction in its own session" $peak
   foreach corner {slow fast} {
     read_spef -reduce -corner $corner $spef
+  }
+  if {$between ne ""} {
+    uplevel #0 $between
+    foreach corner {slow fast} {
+      read_spef -reduce -corner $corner $spef
+    }
   }
   file delete $spef
   step "read_spef for slow and fast"
@@ -430,17 +439,27 @@ foreach old {5_eco_unrouted.odb 5_route_eco.odb 5_route_eco.sdc} {
 file delete $state_file $reports/5_eco_again
 
 read_db $results/5_route.odb
-set ::clock_tree_built 1
-read_sdc $::env(PROJECT_DIR)/constraints/func.sdc
-set_propagated_clock [all_clocks]
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
-source $::env(FLOW_DIR)/global_route_pre.tcl
 source $::env(FLOW_DIR)/plain_names.tcl
 set renamed [plain_names]
 step load
 
-extract $results/5_route.odb
+# The constraints are read on the extracted parasitics, as sign-off reads them: the port budgets
+# count from the register whose clock arrives nearest the mean (at_mean_arrival), and read before
+# the parasitics they took one chosen on pin loads alone. On run r24's detailed route that register
+# was tracker/entry_state[0].key[20] (late arrival 305.0 ps at SS) where sign-off's order chose
+# alloc/pending_handle[21] (303.4 ps), so every path from an input read 1.6 ps apart at SS; the
+# error can be as large as the spread of the register clock arrivals. Read in this order, hold at
+# FF on that database was -5.2 ps on 11 endpoints instead of -9.3 ps on 97, and the repair added
+# 116 cells instead of 552 and ended at +12.1 ps setup at SS instead of +7.3. global_route_pre.tcl
+# takes the SDC's case analysis off scan_en, so it follows the SDC.
+extract $results/5_route.odb {
+  set ::clock_tree_built 1
+  read_sdc $::env(PROJECT_DIR)/constraints/func.sdc
+  set_propagated_clock [all_clocks]
+  source $::env(FLOW_DIR)/global_route_pre.tcl
+}
 record_figures "detailed route"
 report_checks -path_delay max -corner slow -group_path_count 3 -format full_clock_expanded -digits 1
 report_checks -path_delay min -corner fast -group_path_count 3 -format full_clock_expanded -digits 1

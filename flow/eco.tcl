@@ -120,7 +120,13 @@ proc violated {label} {
 #
 # With a script to run between, the parasitics are read twice: the script reads the constraints
 # after the first read and the second read takes in the output loads that they set.
-proc extract {odb {between ""}} {
+#
+# The repair session reads them whole (reduce 0). A reduced net keeps only its driver's model,
+# which the timer drops when a cell on the net changes, and the net is then timed on its pin loads
+# alone: on run r24 the repair saw +12.1 ps at SS after sizing where its own database, read again
+# from the same parasitics, had -19.4 ps, and its route read -18.2 ps. A whole net is reduced again
+# for its new cells.
+proc extract {odb {between ""} {reduce 1}} {
   global script
   set spef [file rootname $odb].spef
   set ::env(ECO_EXTRACT) [list $odb $spef]
@@ -131,17 +137,23 @@ proc extract {odb {between ""}} {
     error "extraction of $odb ended without its closing line"
   }
   step "extraction in its own session" $peak
+  set how [expr {$reduce ? "-reduce" : ""}]
   foreach corner {slow fast} {
-    read_spef -reduce -corner $corner $spef
+    read_spef {*}$how -corner $corner $spef
   }
   if {$between ne ""} {
     uplevel #0 $between
     foreach corner {slow fast} {
-      read_spef -reduce -corner $corner $spef
+      read_spef {*}$how -corner $corner $spef
     }
   }
   file delete $spef
   step "read_spef for slow and fast"
+}
+
+# Worst setup slack at SS, in ps
+proc worst_setup {} {
+  return [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e12}]
 }
 
 # A checksum of the pins of every signal net with their cells' masters, places and orientations.
@@ -459,7 +471,7 @@ extract $results/5_route.odb {
   read_sdc $::env(PROJECT_DIR)/constraints/func.sdc
   set_propagated_clock [all_clocks]
   source $::env(FLOW_DIR)/global_route_pre.tcl
-}
+} 0
 record_figures "detailed route"
 report_checks -path_delay max -corner slow -group_path_count 3 -format full_clock_expanded -digits 1
 report_checks -path_delay min -corner fast -group_path_count 3 -format full_clock_expanded -digits 1
@@ -515,11 +527,24 @@ step "design repair"
 
 # The router takes its routes of unchanged nets from the guides, and on run r7 these missed pins
 # that straddle a routing cell's edge (tracker/_07342_ and tracker/net15981), so rebuffering stopped
-# with RSZ-0074. Setup is repaired by sizing, threshold voltage and pin swaps, which keep every net.
+# with RSZ-0074. Setup is repaired by sizing and threshold voltage, which keep every net.
 # The margin covers the difference between the global router's estimate of a changed net and its
 # detailed route (about 2 ps on r23), and the gap to sign-off's timing.
-repair_timing -setup -setup_margin [expr {$setup_gap + 5}] -repair_tns 10 -skip_buffering -skip_buffer_removal -skip_gate_cloning \
-  -verbose
+# Pin swaps are left out, since a swapped pin takes another net's place in the parasitics. One
+# call stopped at -7.0 ps on run r24's route and a second reached +4.2 ps, so the repair runs again
+# while it gains.
+set setup_target [expr {$setup_gap + 5}]
+set setup_before [worst_setup]
+for {set pass 1} {$pass <= 4} {incr pass} {
+  repair_timing -setup -setup_margin $setup_target -repair_tns 10 -skip_buffering -skip_buffer_removal \
+    -skip_gate_cloning -skip_pin_swap -verbose
+  set setup_after [worst_setup]
+  utl::info FLW 924 [format "Setup repair pass %d: %.1f ps to %.1f ps at SS." $pass $setup_before $setup_after]
+  if {$setup_after >= $setup_target || $setup_after < $setup_before + 0.5} {
+    break
+  }
+  set setup_before $setup_after
+}
 step "setup repair"
 
 # Hold, in bulk rounds first, as in the global route stage: each round puts one buffer on every

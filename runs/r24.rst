@@ -107,9 +107,40 @@ Compliance on the flow's detailed route
    1902 shapes below M6 are pin access. Of the 1024 that are not, 450 (35.672 um) lie inside the outline of a connected cell.
 
 That is 154.877 um against r22's 136.330 um on its flow's detailed route, and
-r23's 142.154 um after its ECO. The two guides now kept whole can account for
-part of the difference. The run's trunk cells and placement differ from r22's
-too, and the shapes were not split by cause on this route.
+r23's 142.154 um after its ECO. The report's script was run once more on the
+same route (``5_2_route.odb``, which has the same wires) with every shape
+listed, and the shapes were added up by the report's reason and by net:
+
+.. list-table:: The 1,024 shapes by reason and by net (r24's flow detailed route)
+   :header-rows: 1
+
+   * - which shapes
+     - um
+   * - a pin's stack with a piece longer than its layer's bound
+     - 80.0
+   * - a piece that joins two or three pins below M6
+     - 57.4
+   * - a piece that joins no pin
+     - 14.5
+   * - beyond the reach of its pin
+     - 2.9
+   * - on the nets of the tool's small trees below the 16 taps
+       (``clknet_*__leaf_clock_tap_*``, buffer to leaf buffer and dummy load)
+     - 75.6
+   * - on the balancing delay buffers' nets (``clock_delay_*``)
+     - 27.9
+   * - on the 16 tap nets (``clock_tap_*``)
+     - 20.5
+   * - on the clock gate tree's upper nets (``clknet_*_clock_gate_branch_net``)
+     - 20.3
+   * - on the quadrant, branch, root and other nets
+     - 10.6
+
+One net, ``clknet_1_1_0_clock_gate_branch_net``, has 19.0 um in 28 shapes: it
+is one of the two whose guides are now kept whole below M6, the net whose cut
+split it in the first attempt. That is about as much as r24's route has more
+than r22's (18.5 um); r22's shapes were not counted by net, so this is not
+shown to be the cause.
 
 ``runs/r24_route.png`` is the flow's detailed route (``make picture`` of
 ``5_3_fillcell``).
@@ -125,6 +156,5 @@ access, as r23's did, on another scan enable pin:
    [ERROR DRT-1231] Pin tracker/queue_key\[232\]$_DFF_P_/SE does not have access point
    [WARNING FLW-0914] DRT-1231: 1 more nets (net20542) lose their wires; 5_eco_unrouted.odb is written again for a new session.
 
-A second session started at 23:57. The run was stopped in it to land these
-files, so r24 has no routed ECO, final database, sign-off run or own checks on
-its layout, and its databases were not kept.
+A second session started at 23:57. The run was stopped in it at 23:58, and
+its databases were kept on this machine.

@@ -67,7 +67,7 @@ Done:
 - Constraints for both modes (`constraints/`), and the flow (`flow/`, `Makefile`): designed macro placement, with the bank row of release 1.1 (hit0 and ray1 abutting at their pinless faces, two 21 um pin channels held to 30% in global placement by partial blockages; the plan's Bank row), pins by interface and side, the power grid with M8 supply pins and narrow M7 straps centred on the tracks between the reserved ones, routing obstructions on one M7 track in four, padding before every legalization, scan flops and eight chains stitched by placement in band order and, after the tree, again by clock leaf.
 - The designed `core_clk` tree (`flow/clock_tree.tcl`, `flow/clock_balance.tcl`): root by the pin, an M6/M7 trunk to the die centre under its own routing rule (0.16 um on M6, minimum width with double spacing on M7), an H-tree of four quadrant and sixteen tap buffers over regions of equal register count, the tool's small trees below the taps, clock gates cloned to the leaf level and grown on a tree of their own from a second branch buffer, every group balanced by its mean latency, each macro on its own buffer fed from the level that brings it nearest the register mean, SLVT clock cells, and every clock net above the leaves routed on M6 and M7.
 - The project's own global route stage (`flow/global_route.tcl`): the tree builder's own routing rules taken off its tap nets (with them the router stopped on GRT-0229 in run r21), unbuffered input ports and `scan_en` buffered, trunk cells moved clear of the M5 and M6 straps and fixed, five congestion rounds, slew repair with a 35% margin derived in the plan (Bank row), setup repair, hold repair in bulk rounds with the 6 ps margin that the plan derives, a fresh final route, setup repair on it and one more hold pass, and last the trunk nets' guides below M6 cut to their pins (`flow/trunk_guides.tcl`, since commit d502c05), except a guide whose cut would split its net's guides, with a stop if any trunk net's guides fall apart all the same (since commit 5d99303, after r24's detailed route stopped on DRT-0218).
-- The post-route ECO stage (`flow/eco.tcl`, `make eco`, between the detailed route and the final stage, in three sessions so that the detailed router never shares memory with the timer): the routed database extracted in a session of its own and read for the slow and the fast corner, then, where setup, hold, slew or capacitance miss, slew repair with buffers of BUFx6f and up (the resizer has no wire estimate for the nets it makes there), setup repair by sizing and threshold voltage only to a 12 ps margin (5 ps up to release 1.1), hold in bulk rounds (the platform's hold buffer HB4xp67 where a pin is short by more than 15 ps and has setup slack to pay for it, BUFx2 elsewhere) and `repair_timing` for what is left, legalization with every unchanged cell locked, the wires of changed nets removed, incremental global route and detailed route in a session of its own (when the router stops on a pin without access, DRT-1231, that pin's net loses its wires too and a new session routes again, three at most; a route that ends with any violation stops the stage), antenna repair, fill, and a last extraction and report. Before its route sessions the trunk nets' guides below M6 are cut to their pins, as in the global route stage. Before its first router command the route session lays a patch of the rule's width over every clock trunk segment wider than its layer's default, since the router reads a routed database's segments at the default width and would otherwise keep only the default spacing from the 0.16 um trunk on M6. When the last report still finds a miss, counting SS setup under 7 ps as one, a second round of the three sessions runs on the ECO's database. The detailed router's own database is kept as `5_route_pre_eco.odb`.
+- The post-route ECO stage (`flow/eco.tcl`, `make eco`, between the detailed route and the final stage, in three sessions so that the detailed router never shares memory with the timer): the routed database extracted in a session of its own and read for the slow and the fast corner, with the constraints read on those parasitics as sign-off reads them and the parasitics read once more for the output loads that the constraints set (since commit 8b76ead; read before the parasitics, the port budgets counted from a register chosen on pin loads alone, and on r24 the repair saw 97 hold misses at FF instead of 11), then, where setup, hold, slew or capacitance miss, slew repair with buffers of BUFx6f and up (the resizer has no wire estimate for the nets it makes there), setup repair by sizing and threshold voltage only to a 12 ps margin (5 ps up to release 1.1), hold in bulk rounds (the platform's hold buffer HB4xp67 where a pin is short by more than 15 ps and has setup slack to pay for it, BUFx2 elsewhere) and `repair_timing` for what is left, legalization with every unchanged cell locked, the wires of changed nets removed, incremental global route and detailed route in a session of its own (when the router stops on a pin without access, DRT-1231, that pin's net loses its wires too and a new session routes again, three at most; a route that ends with any violation stops the stage), antenna repair, fill, and a last extraction and report. Before its route sessions the trunk nets' guides below M6 are cut to their pins, as in the global route stage. Before its first router command the route session lays a patch of the rule's width over every clock trunk segment wider than its layer's default, since the router reads a routed database's segments at the default width and would otherwise keep only the default spacing from the 0.16 um trunk on M6. When the last report still finds a miss, counting SS setup under 7 ps as one, a second round of the three sessions runs on the ECO's database. The detailed router's own database is kept as `5_route_pre_eco.odb`.
 - The project's own checks, each seen to fail on its bad input (the `-bad` targets, together `make checks-bad`): `make check-floorplan` (floorplan and scan targets), `make check-layout` (SLVT share, and placed cells against the corrected plan with 10% for repair), `make clock-report` (insertion and skew over every `core_clk` sink, registers and macro clock pins, at SS, TT and FF, with the clock gate inputs shown apart, and no macro clock behind a gate), `make scan-shift` (every chain flushed in Icarus on the layout netlist), `make compliance` (clock-trunk wire by layer with the pin-access bound that the plan derives, shapes within the spacing of a reserved M7 track, padding) and `make xcheck` (four-state power-up run).
 - Hand-off views for the shader core (`make handoff`, `doc/integration.rst`): the GDS with its layer map, the netlist, a LEF abstract with the reserved M7 tracks open, Liberty models of both modes at SS, TT and FF, SPEF, constraints for integration, the published pin order and the compliance report. `make handoff-check` reads each view back with a tool that uses it and holds its ports to the RTL's. Built and read back on r7's and r11's databases, and on release runs r14's and r15's final databases: 17 files each time, every view read back with its 1,647 ports as in the RTL (`HANDOFF CHECK PASS: 17 passed, 0 failed`). `make signoff` builds and checks them after the sign-off run.
 - CI (`.ci/run`): lock, design, bench, mutants and coverage sign-off, the assertion bench and its failing case, the flow through global placement (without its timing-driven rounds) with its own stops, early sign-off on the placed database, and the floorplan and scan check with its failing case. Dry runs on fresh clones with an empty home passed all 8 steps: commit 6abf724 in 21.5 minutes, commits de56b7f and e64718b in about 20 minutes, and commit e2f74f1, each confined to 6 or 7 cores beside a place-and-route run; commit defe1a0 in 10 minutes on this machine, beside the ECO stage of run r13, and commit d7bda38 in 8.7 minutes on a new machine of the same kind, beside the first stages of release run r14; commit 8f0695e (the ECO route changes) in 10.3 minutes beside two sign-off runs; commit 8e9dfec (this release's flow) in 9.7 minutes beside release run r15's detailed route; on a new machine of the same kind, commit 6f717b7 in 8.1 minutes beside run r17's first stages, commit 1c4bae3 in 8.9 minutes beside run r18's global route, commit 9beacb6 (the trunk guide cut) in 9.6 minutes beside a trunk route probe; on another new machine of the same kind, commit 3a652d3 (the redesigned bank row) beside run r21's placement, and commit decb181 in 12.6 minutes beside run r22's ECO; on another new machine of the same kind, commit 3ff0dd3 (the mended RTL and `construct_race`) in 24.4 minutes confined to 3 cores beside run r24's global route stage.
@@ -92,6 +92,7 @@ Open:
 - Setup at SS, functional mode: -4.1 ps on 8 endpoints on release run r23, from the input `mem_req_ready` into `tracker/mem_req_addr[39]` and its neighbours, where the ECO's own extraction and timer read +2.9 ps after its second round. The ECO repaired to a 5 ps setup margin before its route, and its route took 2.5 ps back; sign-off read 7 ps less again. Since commit 611925b the ECO repairs to 12 ps and counts SS setup under 7 ps as a miss that calls its second round; no run has reached the ECO with it yet. Not tried: a third round.
 - Trunk layers: 142.154 um of clock trunk wire off M6 and M7 in 1,043 shapes beyond the pin-access bound on r23's final database (r15: 214.7 um): 78 um in the trunk buffers' pin stacks (pieces longer than their layer's bound), 46 um in joins below M6 between neighbouring trunk cells (buffer to buffer, buffer to the tree's dummy loads, delay buffer to delay buffer) and 18 um in pieces that join no pin. Attempts at the cause: the trunk nets' guides below M6 cut to their pins (r18), the same cut before the ECO's routes with `core_clk` off the first M6 strap pair (r22, r23), and via stacks laid on each trunk pin before the route, which the router took as the nets' finished routes (a probe on r22's global route, `runs/r23_release.rst`). Not tried: each pin's guides below M6 shrunk to one stack place (`PROBE_POINTS` in the trunk route probe, written but not run), joins kept apart by placement, and straightening the stacks on the routed database as a scripted stage with the router's DRC check after it.
 - The detailed route of r23 took 12 passes and 96 minutes (r22: 6 and 78) with about 2,900 more buffers from the 80 um wire limit, and the ECO's route sessions still stop once a round on DRT-1231 at `cfg/hit_base_low[24]$_DFF_P_/SE`, which costs about 18 minutes (r24: at `tracker/queue_key[232]$_DFF_P_/SE`, 21 minutes).
+- The clock tree stage's repair (`flow/cts_post.tcl`) and the global route stage (`flow/global_route.tcl`) still read the constraints before they estimate the parasitics (the clock tree stage also before its balancing), so their port budgets count from a register chosen on pin loads alone, the fault that commit 8b76ead mended in the ECO. Read on r24's clock tree database with the placement estimate, that order gave 2,585 hold misses at FF (worst -134.8 ps) where reading the constraints after the estimate gave 2,128 (worst -110.2 ps); the global route stage then added 2,865 hold buffers. Not changed: the change restarts the layout from the clock tree.
 - Routability changes (lower placement density, the six- and seven-pin AND-OR cells out of synthesis) were tried in r12 and turned back (`runs/r12_routability.rst`); the routes of r11, r13, r14 and r15 converged without them.
 - The design is about 1.8 times the original estimate of 50,000 instances at the smallest accepted tracker. `make check-layout` holds the placed count to the measured synthesis plus 10%.
 - The whole sign-off run's constraint audit traces each of the 1,447 ports alone in each of its six mode and corner sessions; it took most of r7's 2 h 9 min and r11's 56.5 minutes, and r14's and r15's whole runs took 27 and 35 minutes on this machine with 8 jobs. Nothing in the project's files sets this.

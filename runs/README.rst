@@ -331,16 +331,22 @@ the tool.
        from the global route stage at commit 5d99303 (trunk guide cut that
        keeps each net's guides joined)
      - first attempt stopped at the detailed route's guide read (DRT-0218);
-       then through the detailed route into the first ECO round; compliance
-       on the flow's detailed route 154.877 um of trunk wire off M6 and M7
-     - -23.1 (extracted detailed route, before the ECO; +7.3 after the
-       first round's repair, not yet routed)
-     - -0.86 (same)
-     - -9.3 (extracted detailed route, FF, before the ECO)
+       then through the detailed route; the ECO again in a later session at
+       commits ea4601c and 8b76ead (both stopped: constraints read before
+       the parasitics, then reduced parasitics) and d01359d, whose first
+       round was taken by hand through the final stage and the whole
+       sign-off run (not a release); compliance 154.877 um of trunk wire
+       off M6 and M7
+     - +4.4 (sign-off, SS, the first ECO round at d01359d; its own timer
+       +4.3; -23.1 on the extracted detailed route before the ECO)
+     - 0.00 (sign-off, SS)
+     - +3.7 (sign-off, FF; -5.2 before the ECO)
      - 0 after the first and the final route
-     - 36,479 after the first pass, 0 after the last
+     - 36,479 after the first pass, 0 after the last; the ECO's route 0
+       after its third session
      - 2,865 hold buffers in the global route stage, 26,513 um\ :sup:`2`;
-       552 cells added in the first ECO round
+       114 cells added and 229 resized in the ECO at d01359d; 94,767
+       placed cells
 
 
 Records: ``r1_trial_placement.rst``, ``r2_outline.rst``, ``r3_ci.rst``,

@@ -2,7 +2,7 @@
 
 Llama-HOU is the hit-object and deferred-invoke unit of a ray-tracing shader core. It holds up to 512 hit objects, written by the traversal unit at one a cycle, lets shaders query, modify, construct and release them through a 128-bit request port, and turns pairs of deferred invokes into shader launches. A refetch tracker of 32 entries (`TRACKER_ENTRIES`, 32 to 56 accepted) fetches each invoke's shader-table record once and shares it between every invoke that needs it, and a park FIFO keeps launches in order within each wave while records are fetched. The block is one flat design, `llama_hou`, on ASAP7 at 900 MHz at the SS corner, with eleven SRAM macros, under three manufacturability rules: clock trunks on M6 and M7 only, one M7 track in four reserved, and one site of padding beside every cell with six or more signal pins.
 
-<img src="runs/r23_final.png" width="480" alt="llama_hou final layout of release run r23 (release 1.1, commit 7507d41)">
+<img src="runs/r24_final.png" width="480" alt="llama_hou final layout of run r24, the current RTL after its first ECO round at commit d01359d (not a release)">
 
 **The block is not signed off.** Release 1.1 is run r23 (`runs/r23_release.rst`): one `make signoff NUM_CORES=8` from a fresh clone of commit 7507d41 with an empty build folder, through every stage, the post-route ECO in two rounds, GDS, the whole sign-off run, the project's own checks and the hand-off views, in 5 h 24 min. Slew is now met: no slew, capacitance or fanout violation at SS, TT or FF in either mode, since the global route stage keeps every net's wire within 80 um of its driver (r15: 25 pins at SS). Two targets still miss, each listed in `signoff/pending` with its figure, cause and attempts: setup at SS in functional mode, -4.1 ps on 8 endpoints from the input `mem_req_ready` (the ECO's own timer read +2.9 ps), and the clock trunk layer rule, with 142.154 um of trunk wire off M6 and M7 in the compliance report. Every layout figure below is r23's unless a row names another run; release 1.0 (r15) stays below as its record.
 
@@ -10,7 +10,7 @@ Llama-HOU is the hit-object and deferred-invoke unit of a ray-tracing shader cor
 
 RTL freeze: the RTL in `rtl/` is frozen as of commit d360441, which set the tracker to 32 entries. A later RTL change needs a reason from a report, a review row or a failing test, named in its commit. Commit e9ee9fd changed it for the failing test `construct_race`: a traversal object accepted with the last free handle, at the same edge as a CONSTRUCT or one edge after it, waited for the next RELEASE, since the CONSTRUCT took that handle. A CONSTRUCT now takes a pool handle only while the pools hold more handles than the objects in the traversal skid, and `trav_ready` asks for one more free handle while a CONSTRUCT is accepted (the plan, Traversal and allocation).
 
-**Layout of the current RTL.** Release 1.1 (r23) and every layout figure below are of the RTL before e9ee9fd. The mended RTL has been synthesized and laid out in run r24 (`runs/r24.rst`), which had not reached sign-off when these files were written; this README gives r24's figures as far as it went, and no sign-off of the current RTL's layout exists yet.
+**Layout of the current RTL (run r24, not a release).** The RTL mended in commit e9ee9fd was laid out in run r24 (`runs/r24.rst`, picture above). Its ECO stage showed two faults in the ECO's own timing, both mended: the repair session read the constraints before the parasitics, so the port budgets counted from a register chosen on pin loads alone (commit 8b76ead), and it read the parasitics reduced, so a net whose cell changed was timed on its pin loads alone and the repair saw +12.1 ps where its route gave -18.2 ps (commit d01359d). With both, the ECO's first round read +4.3 ps at SS on its routed database, and the whole sign-off run on that round's final database gave SIGNOFF FAIL at most: when these files were written that run had not ended (its clocks, timing constraint and record checks were still running after 43 minutes); of the groups that had ended, every one passed except slack, which failed only because the setup row of the pending list still stood while nothing failed under it. Setup at SS is met there: +4.4 ps in functional mode (worst path from the input `mem_req_ready` into `tracker/mem_req_addr[48]`, as on r23), hold +3.7 ps at FF, no slew or capacitance violation, LVS clean. That database is not what `make` builds at commit d01359d: the ECO calls a second round while SS setup is under 7 ps, and that round was stopped, with the final stage then run by hand on the first round's database, so that these files could land. No `--record` or `--release` run was made on it, and release 1.1 (r23) stays the last release. The clock trunk layer rule is not met (154.877 um of trunk wire off M6 and M7).
 
 ## Release 1.1
 
@@ -28,7 +28,7 @@ RTL freeze: the RTL in `rtl/` is frozen as of commit d360441, which set the trac
 
 ## Targets and results
 
-The bench, coverage and mutant figures come from CI's functional sign-off in a dry run on a fresh clone of commit 3ff0dd3, with the current RTL and the twelve bench runs (r23's whole sign-off run, on commit 7507d41, ran the eleven of its time and gave the same coverage and mutant figures to the first decimal). The layout figures come from r23 (`runs/r23_release.rst`): its whole sign-off run and own checks on its final database.
+The bench, coverage and mutant figures come from CI's functional sign-off in a dry run on a fresh clone of commit 3ff0dd3, with the current RTL and the twelve bench runs (r23's whole sign-off run, on commit 7507d41, ran the eleven of its time and gave the same coverage and mutant figures to the first decimal). The layout figures come from r23 (`runs/r23_release.rst`), its whole sign-off run and own checks on its final database, except where a row names r24: the whole sign-off run and own checks on the final database of r24's first ECO round at commit d01359d (`runs/r24.rst`), which is not a release.
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
@@ -39,23 +39,23 @@ The bench, coverage and mutant figures come from CI's functional sign-off in a d
 | testbench runs | all pass | 12 of 12 runs at 32 entries, `construct_race` among them; the eleven earlier runs also at 40 and 56 entries once (`doc/verification.rst`) | CI dry run, commit 3ff0dd3 | met |
 | coverage | 90% of lines and branches | 99.34% of lines, 98.98% of branches | CI dry run, commit 3ff0dd3 | met |
 | mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 100%; both survivors shown equivalent in `doc/verification.rst` | CI dry run, commit 3ff0dd3 | met |
-| core clock, SS, 5% OCV, 30 ps | no negative slack | -4.1 ps at SS in functional mode on 8 of 28,262 endpoints (11.2 ps in all), from the input `mem_req_ready` into `tracker/mem_req_addr[39]`; +112.7 ps at TT, +170.1 ps at FF; shift mode +791.4 ps at SS (r15: +5.8 ps at SS) | r23 sign-off | **not met** |
-| hold, SS to FF | no negative slack | +5.8 ps at FF, +12.9 ps at TT, +23.7 ps at SS, both modes | r23 sign-off | met |
+| core clock, SS, 5% OCV, 30 ps | no negative slack | r24: +4.4 ps at SS in functional mode (worst from the input `mem_req_ready` into `tracker/mem_req_addr[48]`), +122.1 ps at TT, +177.8 ps at FF. Release r23: -4.1 ps at SS on 8 of 28,262 endpoints | r24 sign-off run on its first ECO round (not a release); r23 sign-off | met on r24's first ECO round; **not met** in a release |
+| hold, SS to FF | no negative slack | r24: +3.7 ps at FF, +14.5 ps at TT, +22.4 ps at SS, both modes (r23: +5.8 ps at FF) | r24 sign-off run (first ECO round); r23 sign-off | met |
 | slew | Liberty and SDC limits | no slew, capacitance or fanout violation at SS, TT or FF in either mode; none on the extracted detailed route before the ECO either (r22: 31, r15: 64) | r23 sign-off | met |
 | ports | a buffer at each port that switches | every switching port buffered | r23 sign-off | met |
 | clock pin slew | at most 60 ps at TT | 57.3 ps at worst; port registers within 15.5 ps of the mean | r23 sign-off | met |
-| placed instances | about 50,000 (the original estimate); the plan corrected to the 89,982 cells synthesized at 32 entries, with 10% for repair | 95,590 standard cells, at most 98,980 allowed (r15: 90,569; the 80 um wire limit adds about 2,900 buffers) | r23 | met against the corrected plan; the original estimate is not met |
+| placed instances | about 50,000 (the original estimate); the plan corrected to the 89,982 cells synthesized at 32 entries, with 10% for repair | 94,767 standard cells on r24, at most 98,980 allowed (r23: 95,590; r15: 90,569; the 80 um wire limit adds about 2,900 buffers) | r24 (`make check-layout`), r23 | met against the corrected plan; the original estimate is not met |
 | outline | 4:3 at 52% starting utilization; die area at most 50,700 um2 | 260 x 195 um (50,700 um2), 52.6% at floorplan | r23 | met |
-| SLVT share | at most 28% of instances | 1.45% (1,384 of 95,590 cells) | r23 | met |
-| core clock insertion and skew | at most 350 ps and 80 ps over registers and macro pins, SS to FF | routed and extracted: SS 329.7 ps and 45.4 ps, TT 268.0 and 39.4, FF 237.0 and 38.7 (`make clock-report`) | r23 | met |
+| SLVT share | at most 28% of instances | 1.83% (1,736 of 94,767 cells) on r24 (r23: 1.45%) | r24 (`make check-layout`) | met |
+| core clock insertion and skew | at most 350 ps and 80 ps over registers and macro pins, SS to FF | routed and extracted on r24: SS 345.4 ps and 76.8 ps, TT 291.1 and 68.4, FF 263.5 and 69.6, within 5 ps and 4 ps of the limits at SS (r23: SS 329.7 ps and 45.4 ps) (`make clock-report`) | r24, r23 | met |
 | macro clocks behind a gate | none | none | r23 | met |
 | global route overflow | none before detailed routing | 0 after the stage's first and final routes | r23 | met |
 | detailed route | no violation, no short | the flow's detailed route 0 violations after 12 passes; the ECO's routes 0 in both rounds; LVS clean; the sign-off routing check passes | r23 | met |
 | DRC | only the classes that a stock block has | 0 outside the stock classes (44,463 markers in the stock classes, not judged) | r23 sign-off | met |
 | scan chains | every chain shifts | every chain flushed on the final netlist (`make scan-shift`: PASS) | r23 | met |
 | static IR drop | 2.5% per rail, sources on M8 | 1.95% (13.7 mV) at 87.6 mW, fed at the M8 supply pins | r23 sign-off | met |
-| compliance report (trunk layers, reserved M7, padding) | no trunk wire off M6/M7 beyond pin access, nothing within the spacing of a reserved track, no padding violation | 142.154 um of trunk wire off M6/M7 in 1,043 shapes beyond the pin-access bound (r15: 214.7 um); 0 shapes on reserved M7 tracks; 0 padding violations | r23 | **not met** (trunk layers) |
-| sign-off | SIGNOFF PASS | `--release`: SIGNOFF FAIL, 27 checks passed, slack failed on its listed setup item only (release 1.0: electrical, on slew). The whole sign-off run inside `make signoff` took 28 minutes with 8 jobs | r23 release run | **not met** |
+| compliance report (trunk layers, reserved M7, padding) | no trunk wire off M6/M7 beyond pin access, nothing within the spacing of a reserved track, no padding violation | r24: 154.877 um of trunk wire off M6/M7 in 1,024 shapes beyond the pin-access bound (r23: 142.154 um; r15: 214.7 um); 0 shapes on reserved M7 tracks; 0 padding violations | r24, r23 | **not met** (trunk layers) |
+| sign-off | SIGNOFF PASS | release 1.1 `--release`: SIGNOFF FAIL, 27 checks passed, slack failed on its listed setup item only (release 1.0: electrical, on slew). r24's first ECO round: the whole sign-off run had not ended when these files were written; every group that had ended passed, except slack on the stale setup row of the pending list | r23 release run; r24 (not a release) | **not met** |
 
 ## What is done and what is open
 
@@ -67,10 +67,10 @@ Done:
 - Constraints for both modes (`constraints/`), and the flow (`flow/`, `Makefile`): designed macro placement, with the bank row of release 1.1 (hit0 and ray1 abutting at their pinless faces, two 21 um pin channels held to 30% in global placement by partial blockages; the plan's Bank row), pins by interface and side, the power grid with M8 supply pins and narrow M7 straps centred on the tracks between the reserved ones, routing obstructions on one M7 track in four, padding before every legalization, scan flops and eight chains stitched by placement in band order and, after the tree, again by clock leaf.
 - The designed `core_clk` tree (`flow/clock_tree.tcl`, `flow/clock_balance.tcl`): root by the pin, an M6/M7 trunk to the die centre under its own routing rule (0.16 um on M6, minimum width with double spacing on M7), an H-tree of four quadrant and sixteen tap buffers over regions of equal register count, the tool's small trees below the taps, clock gates cloned to the leaf level and grown on a tree of their own from a second branch buffer, every group balanced by its mean latency, each macro on its own buffer fed from the level that brings it nearest the register mean, SLVT clock cells, and every clock net above the leaves routed on M6 and M7.
 - The project's own global route stage (`flow/global_route.tcl`): the tree builder's own routing rules taken off its tap nets (with them the router stopped on GRT-0229 in run r21), unbuffered input ports and `scan_en` buffered, trunk cells moved clear of the M5 and M6 straps and fixed, five congestion rounds, slew repair with a 35% margin derived in the plan (Bank row), setup repair, hold repair in bulk rounds with the 6 ps margin that the plan derives, a fresh final route, setup repair on it and one more hold pass, and last the trunk nets' guides below M6 cut to their pins (`flow/trunk_guides.tcl`, since commit d502c05), except a guide whose cut would split its net's guides, with a stop if any trunk net's guides fall apart all the same (since commit 5d99303, after r24's detailed route stopped on DRT-0218).
-- The post-route ECO stage (`flow/eco.tcl`, `make eco`, between the detailed route and the final stage, in three sessions so that the detailed router never shares memory with the timer): the routed database extracted in a session of its own and read for the slow and the fast corner, with the constraints read on those parasitics as sign-off reads them and the parasitics read once more for the output loads that the constraints set (since commit 8b76ead; read before the parasitics, the port budgets counted from a register chosen on pin loads alone, and on r24 the repair saw 97 hold misses at FF instead of 11), then, where setup, hold, slew or capacitance miss, slew repair with buffers of BUFx6f and up (the resizer has no wire estimate for the nets it makes there), setup repair by sizing and threshold voltage only to a 12 ps margin (5 ps up to release 1.1), hold in bulk rounds (the platform's hold buffer HB4xp67 where a pin is short by more than 15 ps and has setup slack to pay for it, BUFx2 elsewhere) and `repair_timing` for what is left, legalization with every unchanged cell locked, the wires of changed nets removed, incremental global route and detailed route in a session of its own (when the router stops on a pin without access, DRT-1231, that pin's net loses its wires too and a new session routes again, three at most; a route that ends with any violation stops the stage), antenna repair, fill, and a last extraction and report. Before its route sessions the trunk nets' guides below M6 are cut to their pins, as in the global route stage. Before its first router command the route session lays a patch of the rule's width over every clock trunk segment wider than its layer's default, since the router reads a routed database's segments at the default width and would otherwise keep only the default spacing from the 0.16 um trunk on M6. When the last report still finds a miss, counting SS setup under 7 ps as one, a second round of the three sessions runs on the ECO's database. The detailed router's own database is kept as `5_route_pre_eco.odb`.
+- The post-route ECO stage (`flow/eco.tcl`, `make eco`, between the detailed route and the final stage, in three sessions so that the detailed router never shares memory with the timer): the routed database extracted in a session of its own and read for the slow and the fast corner, whole rather than reduced (since commit d01359d: a reduced net lost its model when a cell on it changed and was timed on its pin loads alone, so on r24 the repair read +12.1 ps where its route read -18.2 ps), with the constraints read on those parasitics as sign-off reads them and the parasitics read once more for the output loads that the constraints set (since commit 8b76ead; read before the parasitics, the port budgets counted from a register chosen on pin loads alone, and on r24 the repair saw 97 hold misses at FF instead of 11), then, where setup, hold, slew or capacitance miss, slew repair with buffers of BUFx6f and up (the resizer has no wire estimate for the nets it makes there), setup repair by sizing and threshold voltage only (no pin swaps) to a 12 ps margin (5 ps up to release 1.1), called again while it gains, four times at most, hold in bulk rounds (the platform's hold buffer HB4xp67 where a pin is short by more than 15 ps and has setup slack to pay for it, BUFx2 elsewhere) and `repair_timing` for what is left, legalization with every unchanged cell locked, the wires of changed nets removed, incremental global route and detailed route in a session of its own (when the router stops on a pin without access, DRT-1231, that pin's net loses its wires too and a new session routes again, three at most; a route that ends with any violation stops the stage), antenna repair, fill, and a last extraction and report. Before its route sessions the trunk nets' guides below M6 are cut to their pins, as in the global route stage. Before its first router command the route session lays a patch of the rule's width over every clock trunk segment wider than its layer's default, since the router reads a routed database's segments at the default width and would otherwise keep only the default spacing from the 0.16 um trunk on M6. When the last report still finds a miss, counting SS setup under 7 ps as one, a second round of the three sessions runs on the ECO's database. The detailed router's own database is kept as `5_route_pre_eco.odb`.
 - The project's own checks, each seen to fail on its bad input (the `-bad` targets, together `make checks-bad`): `make check-floorplan` (floorplan and scan targets), `make check-layout` (SLVT share, and placed cells against the corrected plan with 10% for repair), `make clock-report` (insertion and skew over every `core_clk` sink, registers and macro clock pins, at SS, TT and FF, with the clock gate inputs shown apart, and no macro clock behind a gate), `make scan-shift` (every chain flushed in Icarus on the layout netlist), `make compliance` (clock-trunk wire by layer with the pin-access bound that the plan derives, shapes within the spacing of a reserved M7 track, padding) and `make xcheck` (four-state power-up run).
 - Hand-off views for the shader core (`make handoff`, `doc/integration.rst`): the GDS with its layer map, the netlist, a LEF abstract with the reserved M7 tracks open, Liberty models of both modes at SS, TT and FF, SPEF, constraints for integration, the published pin order and the compliance report. `make handoff-check` reads each view back with a tool that uses it and holds its ports to the RTL's. Built and read back on r7's and r11's databases, and on release runs r14's and r15's final databases: 17 files each time, every view read back with its 1,647 ports as in the RTL (`HANDOFF CHECK PASS: 17 passed, 0 failed`). `make signoff` builds and checks them after the sign-off run.
-- CI (`.ci/run`): lock, design, bench, mutants and coverage sign-off, the assertion bench and its failing case, the flow through global placement (without its timing-driven rounds) with its own stops, early sign-off on the placed database, and the floorplan and scan check with its failing case. Dry runs on fresh clones with an empty home passed all 8 steps: commit 6abf724 in 21.5 minutes, commits de56b7f and e64718b in about 20 minutes, and commit e2f74f1, each confined to 6 or 7 cores beside a place-and-route run; commit defe1a0 in 10 minutes on this machine, beside the ECO stage of run r13, and commit d7bda38 in 8.7 minutes on a new machine of the same kind, beside the first stages of release run r14; commit 8f0695e (the ECO route changes) in 10.3 minutes beside two sign-off runs; commit 8e9dfec (this release's flow) in 9.7 minutes beside release run r15's detailed route; on a new machine of the same kind, commit 6f717b7 in 8.1 minutes beside run r17's first stages, commit 1c4bae3 in 8.9 minutes beside run r18's global route, commit 9beacb6 (the trunk guide cut) in 9.6 minutes beside a trunk route probe; on another new machine of the same kind, commit 3a652d3 (the redesigned bank row) beside run r21's placement, and commit decb181 in 12.6 minutes beside run r22's ECO; on another new machine of the same kind, commit 3ff0dd3 (the mended RTL and `construct_race`) in 24.4 minutes confined to 3 cores beside run r24's global route stage.
+- CI (`.ci/run`): lock, design, bench, mutants and coverage sign-off, the assertion bench and its failing case, the flow through global placement (without its timing-driven rounds) with its own stops, early sign-off on the placed database, and the floorplan and scan check with its failing case. Dry runs on fresh clones with an empty home passed all 8 steps: commit 6abf724 in 21.5 minutes, commits de56b7f and e64718b in about 20 minutes, and commit e2f74f1, each confined to 6 or 7 cores beside a place-and-route run; commit defe1a0 in 10 minutes on this machine, beside the ECO stage of run r13, and commit d7bda38 in 8.7 minutes on a new machine of the same kind, beside the first stages of release run r14; commit 8f0695e (the ECO route changes) in 10.3 minutes beside two sign-off runs; commit 8e9dfec (this release's flow) in 9.7 minutes beside release run r15's detailed route; on a new machine of the same kind, commit 6f717b7 in 8.1 minutes beside run r17's first stages, commit 1c4bae3 in 8.9 minutes beside run r18's global route, commit 9beacb6 (the trunk guide cut) in 9.6 minutes beside a trunk route probe; on another new machine of the same kind, commit 3a652d3 (the redesigned bank row) beside run r21's placement, and commit decb181 in 12.6 minutes beside run r22's ECO; on another new machine of the same kind, commit 3ff0dd3 (the mended RTL and `construct_race`) in 24.4 minutes confined to 3 cores beside run r24's global route stage, and commit d01359d (the ECO's parasitics and constraints order) in 24 minutes on 3 cores beside r24's ECO.
 - Run r7 (`runs/r7_route.rst`): the 40-entry RTL routed to GDS, with the whole sign-off run in both modes at SS, TT and FF made on it to its end.
 - Runs r8 and r10 (`runs/r8_clock_gates.rst`, `runs/r10_htree.rst`): the clock gates on a tree of their own, and the plan's H-tree.
 - Run r11 (`runs/r11_tracker32.rst`, `runs/r11_route.rst`): the 32-entry RTL through the clock tree, the global route stage (no overflow, 1,040 hold buffers against about 4,600 in r8) and the flow's detailed route to zero violations, then the final stage, GDS, the whole sign-off run and the own checks. The clock tree meets 350 ps and 80 ps after routing at SS, TT and FF, LVS is clean, IR drop is within 2.5% on both rails, and every scan chain shifts.
@@ -84,14 +84,15 @@ Done:
 - Runs r19 to r21 (`runs/r19_bank_row.rst`): the redesigned bank row from clean checkouts. r19's global placement showed that the wider channels took other units' cells (448 and 555 um2, against 177 and 153 um2 of the channels' own bank logic), so each pin channel got a partial placement blockage of 30%; r20 stopped in detailed placement on the end caps under those blockages (DPL-0004), which are now removed after global placement; r21 stopped in the global route stage's first route on GRT-0229, a router fault beside the tree builder's own routing rules, which the stage now takes off its tap nets.
 - Run r22 (`runs/r22_release.rst`): the release 1.1 candidate from a clean checkout of commit 8f9b42e, through the global route stage (no overflow, setup +0.10 ps and hold +5.60 ps on the estimate), the detailed route (six passes to zero violations, 78 minutes, 37.6 GB peak) and the first ECO round; stopped in the second round with the working session. `scripts/slew_ratio.tcl` and `scripts/slew_ratio.py` compare slew on the global route's estimate with the extracted route pin by pin: median ratio 1.01 over 26,539 pins, up to 3 on the nets that still cross the bank row.
 - Release run r23 (`runs/r23_release.rst`): release 1.1, one `make signoff` from a clean checkout of commit 7507d41 in 5 h 24 min. The global route stage keeps each net's wire within 80 um of its driver (the plan, Bank row, gives the figures from r22 that led to it), and slew is met at every corner in both modes; hold, the clock tree, LVS, DRC outside the stock classes, IR drop, scan and the hand-off read-back are met; setup at SS (-4.1 ps) and the trunk layer rule are not.
-- Run r24 (`runs/r24.rst`, `runs/r24_route.png`): the mended RTL from a clean checkout of commit 611925b on 12 threads. Its first detailed route stopped on DRT-0218, since the trunk guide cut had split one clock gate branch net's guides. With the cut that keeps each net's guides joined (commit 5d99303) it was run again from the global route stage: no overflow, +0.53 ps and +6.02 ps at the end of the stage, the detailed route to zero violations in 97 minutes (38.9 GB peak), and on its extraction -23.1 ps of setup at SS, -9.3 ps of hold at FF and no slew or capacitance violation before the ECO. Compliance on that route: 154.877 um of trunk wire off M6 and M7.
+- Run r24 (`runs/r24.rst`, `runs/r24_route.png`): the mended RTL from a clean checkout of commit 611925b on 12 threads. Its first detailed route stopped on DRT-0218, since the trunk guide cut had split one clock gate branch net's guides. With the cut that keeps each net's guides joined (commit 5d99303) it was run again from the global route stage: no overflow, +0.53 ps and +6.02 ps at the end of the stage, the detailed route to zero violations in 97 minutes (38.9 GB peak), and on its extraction -23.1 ps of setup at SS and no slew or capacitance violation before the ECO. Its ECO, run again in a later session, showed the two faults of the ECO's timing that commits 8b76ead and d01359d mend; the first round at d01359d read +4.3 ps at SS on its route, and the whole sign-off run on that round's final database +4.4 ps. Compliance: 154.877 um of trunk wire off M6 and M7.
 - Flow stages are redone when the content of their inputs changes (`scripts/stage_stamps.py`, below).
 
 Open:
-- The mended RTL (commit e9ee9fd) has no sign-off of its layout. Run r24 was stopped in the first ECO round's second route session (the first stopped on DRT-1231 at `tracker/queue_key[232]$_DFF_P_/SE`) to land these files, and its databases were not kept. The next step is one `make signoff` from a clean checkout of main, then `signoff run --record` and `--release`. Release 1.1 (r23) stands as the record of the RTL before the mend.
-- Setup at SS, functional mode: -4.1 ps on 8 endpoints on release run r23, from the input `mem_req_ready` into `tracker/mem_req_addr[39]` and its neighbours, where the ECO's own extraction and timer read +2.9 ps after its second round. The ECO repaired to a 5 ps setup margin before its route, and its route took 2.5 ps back; sign-off read 7 ps less again. Since commit 611925b the ECO repairs to 12 ps and counts SS setup under 7 ps as a miss that calls its second round; no run has reached the ECO with it yet. Not tried: a third round.
-- Trunk layers: 142.154 um of clock trunk wire off M6 and M7 in 1,043 shapes beyond the pin-access bound on r23's final database (r15: 214.7 um): 78 um in the trunk buffers' pin stacks (pieces longer than their layer's bound), 46 um in joins below M6 between neighbouring trunk cells (buffer to buffer, buffer to the tree's dummy loads, delay buffer to delay buffer) and 18 um in pieces that join no pin. Attempts at the cause: the trunk nets' guides below M6 cut to their pins (r18), the same cut before the ECO's routes with `core_clk` off the first M6 strap pair (r22, r23), and via stacks laid on each trunk pin before the route, which the router took as the nets' finished routes (a probe on r22's global route, `runs/r23_release.rst`). Not tried: each pin's guides below M6 shrunk to one stack place (`PROBE_POINTS` in the trunk route probe, written but not run), joins kept apart by placement, and straightening the stacks on the routed database as a scripted stage with the router's DRC check after it.
-- The detailed route of r23 took 12 passes and 96 minutes (r22: 6 and 78) with about 2,900 more buffers from the 80 um wire limit, and the ECO's route sessions still stop once a round on DRT-1231 at `cfg/hit_base_low[24]$_DFF_P_/SE`, which costs about 18 minutes (r24: at `tracker/queue_key[232]$_DFF_P_/SE`, 21 minutes).
+- The current RTL (commit e9ee9fd) has no release. Run r24's first ECO round at commit d01359d was taken by hand through the final stage and the whole sign-off run (setup and hold met; see the top of this file), but `make` at that commit runs the ECO's second round, which was stopped, and no `--record` or `--release` run was made. Next: one `make signoff` from a clean checkout of main (or from r24's detailed route), then `signoff run --record` and `--release`, each in its own folder.
+- The ECO's second-round bar: SS setup under 7 ps calls a second round. The 7 ps stood for the gap between the ECO's timing and sign-off's on r23 (+2.9 against -4.1 ps). On r24's first round the ECO read +4.3 ps and sign-off +4.4 ps, so with the two timing faults mended (commits 8b76ead and d01359d) the gap was 0.1 ps on that database; the bar was not changed, since the change would restart the stage. Sizing and threshold voltage stopped at +4.2 ps of the 12 ps asked for.
+- The ECO's route sessions stopped on DRT-1231 twice in r24's round at d01359d (`tracker/queue_key[232]$_DFF_P_/SE`, then `tracker/mem_req_addr[56]$_DFFE_PP_/SE`), and the third session, the last that the stage allows, routed to zero violations: 66 minutes of the round's 109 went to the two stopped sessions, and a third stop would have failed the stage. The cause (scan enable pins of unchanged flops) was not traced.
+- Trunk layers: 154.877 um of clock trunk wire off M6 and M7 in 1,024 shapes beyond the pin-access bound on r24's final database, the same as on its flow's detailed route: 75.6 um of it on the nets of the tool's small trees below the taps and 19.0 um on the one clock gate branch net whose guides are kept whole (`runs/r24.rst`). On r23's final database 142.154 um in 1,043 shapes (r15: 214.7 um): 78 um in the trunk buffers' pin stacks (pieces longer than their layer's bound), 46 um in joins below M6 between neighbouring trunk cells (buffer to buffer, buffer to the tree's dummy loads, delay buffer to delay buffer) and 18 um in pieces that join no pin. Attempts at the cause: the trunk nets' guides below M6 cut to their pins (r18), the same cut before the ECO's routes with `core_clk` off the first M6 strap pair (r22, r23), and via stacks laid on each trunk pin before the route, which the router took as the nets' finished routes (a probe on r22's global route, `runs/r23_release.rst`). Not tried: each pin's guides below M6 shrunk to one stack place (`PROBE_POINTS` in the trunk route probe, written but not run), joins kept apart by placement, and straightening the stacks on the routed database as a scripted stage with the router's DRC check after it.
+- The detailed route of r23 took 12 passes and 96 minutes (r22: 6 and 78) with about 2,900 more buffers from the 80 um wire limit; r24's took 97 minutes on 12 threads.
 - The clock tree stage's repair (`flow/cts_post.tcl`) and the global route stage (`flow/global_route.tcl`) still read the constraints before they estimate the parasitics (the clock tree stage also before its balancing), so their port budgets count from a register chosen on pin loads alone, the fault that commit 8b76ead mended in the ECO. Read on r24's clock tree database with the placement estimate, that order gave 2,585 hold misses at FF (worst -134.8 ps) where reading the constraints after the estimate gave 2,128 (worst -110.2 ps); the global route stage then added 2,865 hold buffers. Not changed: the change restarts the layout from the clock tree.
 - Routability changes (lower placement density, the six- and seven-pin AND-OR cells out of synthesis) were tried in r12 and turned back (`runs/r12_routability.rst`); the routes of r11, r13, r14 and r15 converged without them.
 - The design is about 1.8 times the original estimate of 50,000 instances at the smallest accepted tracker. `make check-layout` holds the placed count to the measured synthesis plus 10%.

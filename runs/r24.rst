@@ -357,8 +357,24 @@ row:
    PASS  mutants      2 of 2 items passed, 1466 s
    PASS  drc          3 of 3 items passed, 1472 s
    PASS  rtl          6 of 6 items passed, 1554 s
-   (the run had not ended when this record was written: clocks, sdc,
-   constrained, exceptions, record and the rest were still running after 43 minutes)
+   PASS  constrained  19 of 19 items passed, 2742 s
+   FAIL  clocks       14 of 16 items passed, 2742 s
+           fail slew/func/TT: 60.308 ps (at most 60), tracker/entry_state[29].key[25]$_DFF_P_/CLK; 2 of 13126 pins over
+           fail slew/shift/TT: 60.308 ps (at most 60), tracker/entry_state[29].key[25]$_DFF_P_/CLK; 2 of 13126 pins over
+   PASS  exceptions   3 of 3 items passed, 2742 s
+   PASS  sdc          21 of 21 items passed, 2744 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   FAIL  record       26 of 27 items passed, 0 s
+           fail wire_length_um: 9.3819e+05, recorded as 9.1648e+05 (within 1.83e+04)
+   SIGNOFF FAIL llama_hou (not signed off): 25 passed; failed: slack, clocks, record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+SIGNOFF FAIL, in 47 minutes. Slack fails only on the stale setup row. Two
+clock pins at TT are over the 60 ps clock pin slew limit by 0.3 ps
+(``tracker/entry_state[29].key[25]``; r23: 57.3 ps at worst). The record fails
+on wire length, 2.4% over r23's recorded figure, since no ``--record`` run was
+made on this layout. Both are listed in ``signoff/pending``.
 
 Slack by mode and corner, worst path of each report (ps):
 

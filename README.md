@@ -10,7 +10,7 @@ Llama-HOU is the hit-object and deferred-invoke unit of a ray-tracing shader cor
 
 RTL freeze: the RTL in `rtl/` is frozen as of commit d360441, which set the tracker to 32 entries. A later RTL change needs a reason from a report, a review row or a failing test, named in its commit. Commit e9ee9fd changed it for the failing test `construct_race`: a traversal object accepted with the last free handle, at the same edge as a CONSTRUCT or one edge after it, waited for the next RELEASE, since the CONSTRUCT took that handle. A CONSTRUCT now takes a pool handle only while the pools hold more handles than the objects in the traversal skid, and `trav_ready` asks for one more free handle while a CONSTRUCT is accepted (the plan, Traversal and allocation).
 
-**Layout of the current RTL (run r24, not a release).** The RTL mended in commit e9ee9fd was laid out in run r24 (`runs/r24.rst`, picture above). Its ECO stage showed two faults in the ECO's own timing, both mended: the repair session read the constraints before the parasitics, so the port budgets counted from a register chosen on pin loads alone (commit 8b76ead), and it read the parasitics reduced, so a net whose cell changed was timed on its pin loads alone and the repair saw +12.1 ps where its route gave -18.2 ps (commit d01359d). With both, the ECO's first round read +4.3 ps at SS on its routed database, and the whole sign-off run on that round's final database gave SIGNOFF FAIL at most: when these files were written that run had not ended (its clocks, timing constraint and record checks were still running after 43 minutes); of the groups that had ended, every one passed except slack, which failed only because the setup row of the pending list still stood while nothing failed under it. Setup at SS is met there: +4.4 ps in functional mode (worst path from the input `mem_req_ready` into `tracker/mem_req_addr[48]`, as on r23), hold +3.7 ps at FF, no slew or capacitance violation, LVS clean. That database is not what `make` builds at commit d01359d: the ECO calls a second round while SS setup is under 7 ps, and that round was stopped, with the final stage then run by hand on the first round's database, so that these files could land. No `--record` or `--release` run was made on it, and release 1.1 (r23) stays the last release. The clock trunk layer rule is not met (154.877 um of trunk wire off M6 and M7).
+**Layout of the current RTL (run r24, not a release).** The RTL mended in commit e9ee9fd was laid out in run r24 (`runs/r24.rst`, picture above). Its ECO stage showed two faults in the ECO's own timing, both mended: the repair session read the constraints before the parasitics, so the port budgets counted from a register chosen on pin loads alone (commit 8b76ead), and it read the parasitics reduced, so a net whose cell changed was timed on its pin loads alone and the repair saw +12.1 ps where its route gave -18.2 ps (commit d01359d). With both, the ECO's first round read +4.3 ps at SS on its routed database, and the whole sign-off run on that round's final database gave **SIGNOFF FAIL** (25 passed; failed: slack, only on the stale setup row of the pending list, under which nothing failed; clocks, with 2 of 13,126 clock pins at TT at 60.3 ps against the 60 ps limit; and record, on wire length 2.4% over release 1.1's recorded figure). Setup at SS is met there: +4.4 ps in functional mode (worst path from the input `mem_req_ready` into `tracker/mem_req_addr[48]`, as on r23), hold +3.7 ps at FF, no slew or capacitance violation, LVS clean. That database is not what `make` builds at commit d01359d: the ECO calls a second round while SS setup is under 7 ps, and that round was stopped, with the final stage then run by hand on the first round's database, so that these files could land. No `--record` or `--release` run was made on it, and release 1.1 (r23) stays the last release. The clock trunk layer rule is not met (154.877 um of trunk wire off M6 and M7).
 
 ## Release 1.1
 
@@ -43,7 +43,7 @@ The bench, coverage and mutant figures come from CI's functional sign-off in a d
 | hold, SS to FF | no negative slack | r24: +3.7 ps at FF, +14.5 ps at TT, +22.4 ps at SS, both modes (r23: +5.8 ps at FF) | r24 sign-off run (first ECO round); r23 sign-off | met |
 | slew | Liberty and SDC limits | no slew, capacitance or fanout violation at SS, TT or FF in either mode; none on the extracted detailed route before the ECO either (r22: 31, r15: 64) | r23 sign-off | met |
 | ports | a buffer at each port that switches | every switching port buffered | r23 sign-off | met |
-| clock pin slew | at most 60 ps at TT | 57.3 ps at worst; port registers within 15.5 ps of the mean | r23 sign-off | met |
+| clock pin slew | at most 60 ps at TT | r24: 60.3 ps at `tracker/entry_state[29].key[25]`, 2 of 13,126 clock pins over; r23: 57.3 ps at worst, port registers within 15.5 ps of the mean | r24 sign-off run (first ECO round), r23 sign-off | **not met** on r24 (by 0.3 ps); met on r23 |
 | placed instances | about 50,000 (the original estimate); the plan corrected to the 89,982 cells synthesized at 32 entries, with 10% for repair | 94,767 standard cells on r24, at most 98,980 allowed (r23: 95,590; r15: 90,569; the 80 um wire limit adds about 2,900 buffers) | r24 (`make check-layout`), r23 | met against the corrected plan; the original estimate is not met |
 | outline | 4:3 at 52% starting utilization; die area at most 50,700 um2 | 260 x 195 um (50,700 um2), 52.6% at floorplan | r23 | met |
 | SLVT share | at most 28% of instances | 1.83% (1,736 of 94,767 cells) on r24 (r23: 1.45%) | r24 (`make check-layout`) | met |
@@ -55,7 +55,7 @@ The bench, coverage and mutant figures come from CI's functional sign-off in a d
 | scan chains | every chain shifts | every chain flushed on the final netlist (`make scan-shift`: PASS) | r23 | met |
 | static IR drop | 2.5% per rail, sources on M8 | 1.95% (13.7 mV) at 87.6 mW, fed at the M8 supply pins | r23 sign-off | met |
 | compliance report (trunk layers, reserved M7, padding) | no trunk wire off M6/M7 beyond pin access, nothing within the spacing of a reserved track, no padding violation | r24: 154.877 um of trunk wire off M6/M7 in 1,024 shapes beyond the pin-access bound (r23: 142.154 um; r15: 214.7 um); 0 shapes on reserved M7 tracks; 0 padding violations | r24, r23 | **not met** (trunk layers) |
-| sign-off | SIGNOFF PASS | release 1.1 `--release`: SIGNOFF FAIL, 27 checks passed, slack failed on its listed setup item only (release 1.0: electrical, on slew). r24's first ECO round: the whole sign-off run had not ended when these files were written; every group that had ended passed, except slack on the stale setup row of the pending list | r23 release run; r24 (not a release) | **not met** |
+| sign-off | SIGNOFF PASS | release 1.1 `--release`: SIGNOFF FAIL, 27 checks passed, slack failed on its listed setup item only (release 1.0: electrical, on slew). r24's first ECO round: SIGNOFF FAIL, 25 passed, failed slack (stale setup row only), clocks (2 clock pins 0.3 ps over the slew limit at TT) and record (wire length) | r23 release run; r24 (not a release) | **not met** |
 
 ## What is done and what is open
 

@@ -95,14 +95,46 @@ proc record_figures {label} {
   set electrical [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
   dict set figures $label electrical $electrical
   utl::info FLW 916 "$label: [lindex $electrical 0] slew and [lindex $electrical 1] capacitance violations."
+  lassign [lindex [clock_slews] 0] slew pin
+  dict set figures $label clock_slew [list $slew [get_full_name $pin]]
+  utl::info FLW 925 [format "%s: clock-pin slew at SS up to %.1f ps, at %s." $label $slew [get_full_name $pin]]
 }
 
-# Setup counts as missed below the gap between this extraction and sign-off's: on release run r23
-# the ECO read +2.9 ps at SS after its second round where sign-off read -4.1 ps.
-set setup_gap 7
+# Slew at the registers' clock pins, in ps at SS, worst first, as {slew pin} pairs; macros' clock
+# pins are left out, as sign-off leaves them out of its clock-pin slew.
+# Sign-off holds the clock pins to 60 ps of slew at TT, and this stage times SS and FF only. At
+# release run r23's and run r24's sign-off, the clock pins with over 40 ps at TT had 1.15 to 1.44
+# times that at SS (median 1.29), so 68 ps at SS is at most 59.1 ps at TT. On r24, 2 of 13,126 pins
+# had 60.3 ps at TT, and 74.6 ps at SS.
+proc clock_slews {} {
+  set slews {}
+  foreach pin [all_registers -clock_pins] {
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+      continue
+    }
+    set vertex [lindex [$pin vertices] 0]
+    lappend slews [list [expr {max([$vertex slew rise max], [$vertex slew fall max]) * 1e12}] $pin]
+  }
+  if {![llength $slews]} {
+    error "no register clock pin found"
+  }
+  return [lsort -real -decreasing -index 0 $slews]
+}
+
+# Setup counts as missed below the gap between this extraction and sign-off's. On release run r23
+# the ECO read +2.9 ps at SS after its second round where sign-off read -4.1 ps, a gap of 7 ps; that
+# gap came from the constraints read before the parasitics and from reduced parasitics, both mended
+# since, and on run r24's first round at the mended flow the ECO read +4.3 ps and sign-off +4.4 ps.
+# A gap of 1 ps is kept.
+set setup_gap 1
+# A clock-pin slew at SS above the bar counts as a miss too (clock_slews says why).
+set clock_slew_bar 68
 proc violated {label} {
-  global figures setup_gap
+  global figures setup_gap clock_slew_bar
   if {[tcl::mathop::+ {*}[dict get $figures $label electrical]] > 0} {
+    return 1
+  }
+  if {[lindex [dict get $figures $label clock_slew] 0] > $clock_slew_bar} {
     return 1
   }
   foreach corner {slow fast} {
@@ -218,6 +250,10 @@ proc write_report {notes} {
     lassign [dict get $corners misses] setup hold
     lassign [dict get $corners electrical] slew cap
     puts $file "$label: $setup setup and $hold hold endpoints miss; $slew slew and $cap capacitance violations"
+    if {[dict exists $corners clock_slew]} {
+      lassign [dict get $corners clock_slew] slew pin
+      puts $file [format "%s: clock-pin slew at SS up to %.1f ps, at %s" $label $slew $pin]
+    }
   }
   puts $file ""
   foreach note $notes {
@@ -511,6 +547,65 @@ step "fillers removed, nets listed"
 global_route -start_incremental
 step "incremental global route started"
 
+# Clock-pin slew: the clock gate or buffer that drives a clock pin over the bar at SS is sized up
+# one step, and the slews are read again, five times at most. The clock tree stage gives each leaf
+# of a gated clock an ICGx5 with up to 12 registers; the DC gates are stronger, at 0.70 um2 against
+# 0.32. Sizing comes before the repairs, which then time the registers on their new clock arrivals.
+set ladders {
+  {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5 ICGx6p67DC ICGx8DC}
+  {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+}
+set clock_resized {}
+set clock_left {}
+for {set pass 1} {$pass <= 5} {incr pass} {
+  set drivers {}
+  foreach pair [clock_slews] {
+    lassign $pair slew pin
+    if {$slew <= $clock_slew_bar} {
+      break
+    }
+    set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] 0]
+    if {$driver eq ""} {
+      error "clock pin [get_full_name $pin] has no driver"
+    }
+    dict set drivers [get_full_name [$driver instance]] [list [$driver instance] [get_full_name $pin]]
+  }
+  if {![dict size $drivers]} {
+    break
+  }
+  set sized 0
+  dict for {name driver} $drivers {
+    lassign $driver sta_inst pin
+    set inst [sta::sta_to_db_inst $sta_inst]
+    regexp {^(.*)_(ASAP7_75t_[A-Z]+)$} [[$inst getMaster] getName] -> base suffix
+    set next ""
+    foreach ladder $ladders {
+      set at [lsearch -exact $ladder $base]
+      if {$at >= 0 && $at + 1 < [llength $ladder]} {
+        set next [lindex $ladder [expr {$at + 1}]]_$suffix
+      }
+    }
+    if {$next eq ""} {
+      dict set clock_left $name $pin
+      continue
+    }
+    utl::info FLW 926 "Clock pin $pin: its driver $name goes from [[$inst getMaster] getName] to $next."
+    replace_cell $sta_inst $next
+    dict set clock_resized $name $next
+    incr sized
+  }
+  if {!$sized} {
+    break
+  }
+}
+foreach {name pin} $clock_left {
+  utl::warn FLW 927 "Clock pin $pin stays over $clock_slew_bar ps at SS: its driver $name has no larger size here."
+}
+lassign [lindex [clock_slews] 0] slew pin
+utl::info FLW 928 [format "%d clock drivers sized up; clock-pin slew at SS now up to %.1f ps, at %s." \
+  [dict size $clock_resized] $slew [get_full_name $pin]]
+step "clock-pin slew"
+
 # Slew and capacitance on the extracted wires. Run r7's extracted slews at SS were up to 115 ps over
 # the limit where the global-route estimate had none; the margin covers the difference between this
 # extraction and sign-off's.
@@ -533,7 +628,9 @@ step "design repair"
 # Pin swaps are left out, since a swapped pin takes another net's place in the parasitics. One
 # call stopped at -7.0 ps on run r24's route and a second reached +4.2 ps, so the repair runs again
 # while it gains.
-set setup_target [expr {$setup_gap + 5}]
+# The target is kept at 12 ps, as before the gap fell from 7 to 1 ps: on r24 the repair stopped at
+# +4.2 ps short of it, and a lower target would only have it stop sooner.
+set setup_target 12
 set setup_before [worst_setup]
 for {set pass 1} {$pass <= 4} {incr pass} {
   repair_timing -setup -setup_margin $setup_target -repair_tns 10 -skip_buffering -skip_buffer_removal \
@@ -657,7 +754,10 @@ set changes [list \
   "Added by master: [join [lsort -stride 2 -index 1 -integer -decreasing $added_masters] {, }]." \
   "[dict size $setup_bound] hold endpoints left for want of setup slack,\
     [dict size $unmatched] for want of a single pin." \
-  "$rerouted nets lose their wires."]
+  "$rerouted nets lose their wires." \
+  "[dict size $clock_resized] clock drivers sized up for clock-pin slew\
+    ([join [lmap {name master} $clock_resized {string cat "$name to $master"}] {, }]);\
+    [dict size $clock_left] left over the bar."]
 foreach line $changes {
   utl::info FLW 909 $line
 }

@@ -8,21 +8,22 @@ core's own wiring. Everything else on M1 to M7 belongs to the block. This page
 is for the team that places and routes the shader core around it: what the
 block needs at its pins, what it leaves free, and which views describe it.
 
-The views are built from the final database of one routed run. Release 1.1
-is run r23, built by one ``make signoff`` from a clean checkout of commit
-7507d41 through the post-route ECO to GDS, the whole sign-off run and the
-views, which ``make handoff-check`` read back (17 passed, every view with its
-1,647 ports as in the RTL). It is not signed off: setup at SS in functional
-mode misses by 4.1 ps on 8 endpoints from the input ``mem_req_ready``, and
-142.154 um of clock trunk wire lies off M6 and M7 (the project's README lists
-both). Slew, capacitance and fanout are met at every corner, and hold is met at
-every corner (+5.8 ps at FF). On r23 the clock tree reads 329.7 ps of
-insertion and 45.4 ps of skew at SS, 268.0 and 39.4 at TT and 237.0 and 38.7
-at FF after routing (``make clock-report``), static drop is 1.95% at 87.6 mW,
-and the block has 95,590 placed standard cells. The tables below that name
-release run r15 were read on r15's views and have not been read again on
-r23's; pins, layers and reserved tracks are set by the flow's scripts and
-stay as described. Figures marked r14, r11 or r7 come from earlier runs.
+The views are built from the final database of one routed run. Release 1.2
+is run r25, built by ``make signoff`` at commit 28f6b0c: the post-route ECO,
+GDS, the whole sign-off run and the views, on the stages up to the detailed
+route that run r24 built from the same inputs. ``make handoff-check`` read the
+views back (17 passed, every view with its 1,647 ports as in the RTL). It is not signed off: setup at SS in functional
+mode misses by 1.4 ps on 3 endpoints from the input ``mem_req_ready``, and
+154.877 um of clock trunk wire lies off M6 and M7 (the project's README lists
+both). Slew, capacitance and fanout are met at every corner, hold is met at
+every corner (+3.8 ps at FF), and clock-pin slew is at most 55.2 ps at TT. On
+r25 the clock tree reads 345.4 ps of insertion and 76.8 ps of skew at SS,
+291.2 and 68.4 at TT and 263.5 and 69.6 at FF after routing (``make
+clock-report``), static drop is 1.95% at 87.9 mW, and the block has 94,773
+placed standard cells. The tables below that name release run r15 were read on
+r15's views and have not been read again on r25's; pins, layers and reserved
+tracks are set by the flow's scripts and stay as described. Figures marked
+r23, r14, r11 or r7 come from earlier runs.
 
 Outline and placement
 ---------------------
@@ -424,6 +425,8 @@ loads (``clkload*``, buffers and inverters whose outputs are open), which the
 tree builder adds to balance the capacitance of its branches: 53 of them on
 run r22's clock tree and on release run r23's, which is the same, so 245 in
 all, as the read-back of r23's netlist counts them; 247 on release run r15.
+The read-back of release run r25's views counts 242 drivers without loads;
+how many of them are dummy loads was not counted.
 
 Each Liberty model is written in an OpenSTA session of its own with one corner
 loaded, from the mode's constraints without ``set_driving_cell``, so that

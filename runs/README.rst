@@ -347,6 +347,23 @@ the tool.
      - 2,865 hold buffers in the global route stage, 26,513 um\ :sup:`2`;
        114 cells added and 229 resized in the ECO at d01359d; 94,767
        placed cells
+   * - r25
+     - commit 28f6b0c in r24's clone, r24's stages up to the detailed route
+       fresh by the stamps: the ECO sizes up the clock gate behind any clock
+       pin over 68 ps at SS, and its second-round setup bar is 1 ps
+     - release 1.2: the ECO in two rounds (the second called by a clock pin
+       over the bar after the first round's route), the final stage, the
+       whole sign-off run, ``--record`` and ``--release``; compliance
+       154.877 um of trunk wire off M6 and M7
+     - -1.4 (sign-off, SS, 3 endpoints from ``mem_req_ready``; the ECO's own
+       timer +1.7, with another port budget reference register)
+     - -0.003 (sign-off, SS)
+     - +3.8 (sign-off, FF)
+     - r24's: 0 after the first and the final route
+     - the ECO's routes 0: round one's second session (the first stopped on
+       DRT-1231), round two's first
+     - 114 and 6 cells added, 232 and 23 resized in the two ECO rounds, 3
+       clock gates sized up (one of them twice); 94,773 placed cells, 13,290 um\ :sup:`2`
 
 
 Records: ``r1_trial_placement.rst``, ``r2_outline.rst``, ``r3_ci.rst``,
@@ -356,4 +373,4 @@ Records: ``r1_trial_placement.rst``, ``r2_outline.rst``, ``r3_ci.rst``,
 ``r13_trunk_rule.rst``, ``r14_release.rst``, ``r15_release.rst``,
 ``r16_wire_model.rst``, ``r17_trunk_access.rst``, ``r18_trunk_guides.rst``,
 ``r19_bank_row.rst`` (r19 to r21), ``r22_release.rst``, ``r23_release.rst``,
-``r24.rst``.
+``r24.rst``, ``r25_release.rst``.

@@ -427,9 +427,9 @@ leave at one a cycle, so a wave behind a waiting invoke of another wave can be
 held up too. Once the waiting invokes
 have left, launches return to two a cycle.
 
-Latency. With ``launch_ready`` high, its record held, and no invoke of any
-wave waiting when it is accepted, an invoke gives ``launch_valid`` at most 12
-cycles after the edge that accepted it.
+Latency. With ``launch_ready`` high and its record held, an invoke gives
+``launch_valid`` at most 12 cycles after the edge that accepted it, unless an
+invoke ahead of it in acceptance order waits in that time.
 
 Memory port
 -----------
@@ -447,10 +447,14 @@ The tracker has ``TRACKER_ENTRIES`` entries, a parameter of the design that is
 32 as built and may be set from 32 to 56. It bounds the number of records in
 flight, not the rate. At most ``TRACKER_ENTRIES`` reads are outstanding, and
 every tag is below ``TRACKER_ENTRIES``. A miss while every entry is being
-fetched or is still named by an invoke in flight stalls the lookup, and later
-invokes wait behind it, until an entry is released. Which entry a miss takes
-is free. It may evict a held record that no invoke in flight names, also while
-other entries are free.
+fetched or is still named by an invoke that has been looked up and not yet
+launched stalls the lookup, and later invokes wait behind it, until an entry is
+released. Which entry a miss takes is free. It may evict a held record that no
+invoke that has been looked up and not yet launched names, also while other
+entries are free. An invoke is looked up in cycle 6 after its accepting edge at
+the earliest, and lane 1 of a pair that shares an index macro a cycle later, so
+an invoke accepted shortly after a miss can find its record evicted and read
+again.
 
 Registers
 ---------

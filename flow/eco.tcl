@@ -97,7 +97,7 @@ proc record_figures {label} {
   utl::info FLW 916 "$label: [lindex $electrical 0] slew and [lindex $electrical 1] capacitance violations."
   lassign [lindex [clock_slews] 0] slew pin
   dict set figures $label clock_slew [list $slew [get_full_name $pin]]
-  utl::info FLW 925 [format "%s: clock-pin slew at SS up to %.1f ps, at %s." $label $slew [get_full_name $pin]]
+  utl::info FLW 957 [format "%s: clock-pin slew at SS up to %.1f ps, at %s." $label $slew [get_full_name $pin]]
 }
 
 # Slew at the registers' clock pins, in ps at SS, worst first, as {slew pin} pairs; macros' clock
@@ -188,6 +188,89 @@ proc worst_setup {} {
   return [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e12}]
 }
 
+# Port budgets as sign-off counts them. The constraints take them from at_mean_arrival, the register
+# whose clock arrives nearest the mean at every loaded corner at once, and sign-off times one corner a
+# session, so its choice differs by corner. On release run r25's route this stage, with the slow and
+# fast corners loaded, took alloc/free_map[267] (303.5 ps at SS), where sign-off took
+# tracker/queue_invoke[888] at SS (306.6 ps) and tracker/lane_register[0].key_copy[2].key[2] at FF,
+# and every input path read 3.1 ps better at SS than at sign-off. OpenSTA keeps one reference pin for
+# a port's maximum and minimum delays, so the maximum delays count from the register chosen at SS
+# and the minimum ones from the same register, shifted by how much later the register chosen at FF
+# is clocked there. On r25's final database, with sign-off's parasitics, setup at SS read -1.44 ps
+# here as at sign-off, and hold at FF +4.4 ps where sign-off read +3.8; the hold margin covers the
+# 0.6 ps between them.
+
+# The register whose rising clock arrival at one corner is nearest the mean of all registers there,
+# as {label pin {corner seconds}}; the same choice as at_mean_arrival makes with that corner alone.
+proc nearest_mean {clock corner} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  if {![dict size $means]} {
+    return {}
+  }
+  if {![dict exists $means $corner]} {
+    error "nearest_mean: no corner $corner among [dict keys $means]"
+  }
+  set mean [dict get $means $corner]
+  set ranked {}
+  dict for {pin corners} $pins {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $name $corner]} {
+      continue
+    }
+    lappend ranked [list [expr {abs([dict get $rising $name $corner] - $mean)}] [sta::get_full_name $pin] $pin \
+      [dict get $rising $name]]
+  }
+  if {![llength $ranked]} {
+    error "nearest_mean: $name reaches no register upright at $corner"
+  }
+  return [lrange [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] 1 end]
+}
+
+# The words '-clock CLOCK -reference_pin PIN' for the register nearest the mean at the setup corner,
+# with the hold corner's shift in ps kept in ::hold_shift(NAME): how much later the register nearest
+# the mean at the hold corner is clocked there than this one.
+proc corner_reference {clock setup_corner hold_corner name} {
+  set setup [nearest_mean $clock $setup_corner]
+  if {![llength $setup]} {
+    set ::hold_shift($name) 0
+    return [list -clock $clock]
+  }
+  lassign $setup label pin times
+  lassign [nearest_mean $clock $hold_corner] hold_label - hold_times
+  set shift [expr {([dict get $hold_times $hold_corner] - [dict get $times $hold_corner]) * 1e12}]
+  set ::hold_shift($name) $shift
+  utl::info FLW 929 [format "Port budgets of %s count from %s, nearest the mean at %s (%.1f ps there);\
+    at %s, %s is nearest, %.1f ps later, and the minimum port delays shift by that." $clock $label \
+    $setup_corner [expr {[dict get $times $setup_corner] * 1e12}] $hold_corner $hold_label $shift]
+  return [list -clock $clock -reference_pin $pin]
+}
+
+# The project's SDC with the port budgets counted as sign-off counts them in its session of each
+# corner: maximum delays from the register nearest the mean at the setup corner, minimum delays
+# from the one nearest the mean at the hold corner, as a shift of the same reference.
+proc corner_sdc {sdc setup_corner hold_corner out} {
+  set file [open $sdc]
+  set text [read $file]
+  close $file
+  set calls [regexp -all {at_mean_arrival} $text]
+  set references [regsub -all -line {^set (\w+) \[at_mean_arrival (\S+)\]$} $text \
+    "set \\1 \[corner_reference \\2 $setup_corner $hold_corner \\1\]" text]
+  set inputs [regsub -all -line {^(set_input_delay \{\*\}\$(\w+) -min) (\S+) } $text \
+    {\1 [expr {\3 + $::hold_shift(\2)}] } text]
+  set outputs [regsub -all -line {^(set_output_delay \{\*\}\$(\w+) -min) (\S+) } $text \
+    {\1 [expr {\3 - $::hold_shift(\2)}] } text]
+  if {!$references || $calls != $references || !$inputs || !$outputs} {
+    error "corner_sdc: $sdc has $references references taken as 'set NAME \[at_mean_arrival CLOCK\]' of\
+      $calls at_mean_arrival calls, $inputs minimum input delays and $outputs minimum output delays"
+  }
+  set file [open $out w]
+  puts $file "# Written by flow/eco.tcl from $sdc: port budgets from the register nearest the mean clock"
+  puts $file "# arrival at $setup_corner for the maximum delays and at $hold_corner for the minimum ones."
+  puts -nonewline $file $text
+  close $file
+  utl::info FLW 955 "$out: $references references, $inputs minimum input and $outputs minimum output delays shifted."
+}
+
 # A checksum of the pins of every signal net with their cells' masters, places and orientations.
 # Listed in full, these pins took 350 MB more on run r7.
 proc net_pins {} {
@@ -208,6 +291,100 @@ proc net_pins {} {
     dict set pins [$net getName] [zlib crc32 [lsort $terms]]
   }
   return $pins
+}
+
+# Useful skew. Sizing gains nothing on a path whose cells are all SLVT already: on release run r25
+# the input mem_req_ready reached tracker/mem_req_addr through 13 SLVT cells and stayed at -1.4 ps at
+# SS, while those registers' own paths (to the output mem_req_addr) had over 200 ps to spare and
+# their clock arrived 37 ps before the port budgets' reference register's. Each register that the
+# setup repair leaves below the skew target, and whose own paths can pay for it with room to spare,
+# gets a later clock: one buffer ahead of the clock pins of such registers on one clock net, and
+# again on the next pass for any still short. On r25's final database with sign-off's parasitics,
+# two passes put 5 BUFx2 ahead of 8 of these registers and took setup at SS from -1.4 to +6.2 ps.
+# Hold repair follows, and times the moved clocks.
+
+# Setup endpoints at SS below the target, as {pin cell slack}
+proc setup_short {target} {
+  set report [file join $::env(REPORTS) 5_eco_skew.rpt]
+  report_checks -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1 -format end \
+    -slack_max $target > $report
+  set found {}
+  set endpoints 0
+  set file [open $report]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^(\S+) \((\S+)\)\s+\S+\s+\S+\s+(-?[0-9.]+)} $line -> pin cell slack]} {
+      incr endpoints
+      lappend found [list $pin $cell $slack]
+    }
+  }
+  close $file
+  if {!$endpoints && [worst_setup] < $target} {
+    error "useful skew: worst setup slack [worst_setup] ps, but no endpoint read from $report"
+  }
+  return $found
+}
+
+# A register is skewed only if the worst path from its outputs keeps room_margin ps after the
+# shortfall. The buffer is BUFx2 ahead of up to 4 clock pins, BUFx4f up to 10 and BUFx6f beyond, in
+# the Vt of the clock net's driver; a BUFx2 ahead of one to three pins gave 14 to 19 ps at SS.
+proc useful_skew {target room_margin {passes 3}} {
+  global skew_buffers skew_registers
+  set left {}
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set groups {}
+    set left {}
+    foreach row [setup_short $target] {
+      lassign $row name cell slack
+      if {![string match *_ASAP7_* $cell] || ![regexp {^(.*)/D$} $name -> inst_name]} {
+        lappend left $name
+        continue
+      }
+      set inst [get_cells $inst_name]
+      set launch 1e9
+      foreach out [get_pins -of_objects $inst -filter "direction==output"] {
+        set launch [expr {min($launch, [get_property $out slack_max])}]
+      }
+      set need [expr {$target - $slack}]
+      set clock_pin [get_pins $inst_name/CLK]
+      set net [get_nets -of_objects $clock_pin]
+      if {$launch - $need < $room_margin || [llength $net] != 1} {
+        utl::info FLW 952 [format "Useful skew: %s is %.1f ps short, but its own paths have %.1f ps." \
+          $name $need $launch]
+        lappend left $name
+        continue
+      }
+      dict lappend groups [get_full_name $net] [list $clock_pin $need $launch $inst_name]
+    }
+    if {![dict size $groups]} {
+      break
+    }
+    dict for {net members} $groups {
+      set pins [lmap m $members {lindex $m 0}]
+      set driver [lindex [get_pins -quiet -of_objects [get_nets $net] -filter "direction==output"] 0]
+      set suffix SL
+      if {$driver ne ""} {
+        regexp {_ASAP7_75t_([A-Z]+)$} [get_property [$driver instance] ref_name] -> suffix
+      }
+      set count [llength $pins]
+      set base [expr {$count <= 4 ? "BUFx2" : ($count <= 10 ? "BUFx4f" : "BUFx6f")}]
+      incr skew_buffers
+      insert_buffer -buffer_cell ${base}_ASAP7_75t_$suffix -load_pins $pins \
+        -buffer_name eco_skew_$skew_buffers -net_name eco_skew_${skew_buffers}_net
+      foreach m $members {
+        dict set skew_registers [lindex $m 3] 1
+      }
+      utl::info FLW 953 [format "Useful skew pass %d: %s_ASAP7_75t_%s on %s ahead of %d clock pins, up to %.1f ps short\
+        (%s)." $pass $base $suffix $net $count [tcl::mathfunc::max {*}[lmap m $members {lindex $m 1}]] \
+        [join [lmap m $members {lindex $m 3}] {, }]]
+    }
+    utl::info FLW 954 [format "Useful skew pass %d: setup at SS now %.1f ps." $pass [worst_setup]]
+  }
+  set left [lmap row [setup_short $target] {lindex $row 0}]
+  if {[llength $left]} {
+    utl::warn FLW 956 "Useful skew leaves [llength $left] endpoints below $target ps at SS:\
+      [join [lrange $left 0 9] {, }]."
+  }
+  return $left
 }
 
 # Register pins within the hold margin, as the global route stage finds them; macro pins are left
@@ -451,7 +628,7 @@ if {$phase eq "report"} {
     if {[file exists $results/5_eco_unrouted.odb]} {
       error "5_eco_unrouted.odb has not been routed: the route session did not end"
     }
-    utl::info FLW 920 "No ECO database to report: the repair session kept the routed database."
+    utl::info FLW 959 "No ECO database to report: the repair session kept the routed database."
     exit
   }
   read_db $results/5_route_eco.odb
@@ -494,17 +671,19 @@ set renamed [plain_names]
 step load
 
 # The constraints are read on the extracted parasitics, as sign-off reads them: the port budgets
-# count from the register whose clock arrives nearest the mean (at_mean_arrival), and read before
-# the parasitics they took one chosen on pin loads alone. On run r24's detailed route that register
-# was tracker/entry_state[0].key[20] (late arrival 305.0 ps at SS) where sign-off's order chose
+# count from the register whose clock arrives nearest the mean, and read before the parasitics they
+# took one chosen on pin loads alone. On run r24's detailed route that register was
+# tracker/entry_state[0].key[20] (late arrival 305.0 ps at SS) where sign-off's order chose
 # alloc/pending_handle[21] (303.4 ps), so every path from an input read 1.6 ps apart at SS; the
 # error can be as large as the spread of the register clock arrivals. Read in this order, hold at
 # FF on that database was -5.2 ps on 11 endpoints instead of -9.3 ps on 97, and the repair added
-# 116 cells instead of 552 and ended at +12.1 ps setup at SS instead of +7.3. global_route_pre.tcl
-# takes the SDC's case analysis off scan_en, so it follows the SDC.
+# 116 cells instead of 552 and ended at +12.1 ps setup at SS instead of +7.3. The register is the
+# one chosen at SS, with the minimum delays shifted to the one chosen at FF (corner_sdc says why).
+# global_route_pre.tcl takes the SDC's case analysis off scan_en, so it follows the SDC.
 extract $results/5_route.odb {
   set ::clock_tree_built 1
-  read_sdc $::env(PROJECT_DIR)/constraints/func.sdc
+  corner_sdc $::env(PROJECT_DIR)/constraints/func.sdc slow fast $::env(REPORTS)/5_eco_func.sdc
+  read_sdc $::env(REPORTS)/5_eco_func.sdc
   set_propagated_clock [all_clocks]
   source $::env(FLOW_DIR)/global_route_pre.tcl
 } 0
@@ -589,7 +768,7 @@ for {set pass 1} {$pass <= 5} {incr pass} {
       dict set clock_left $name $pin
       continue
     }
-    utl::info FLW 926 "Clock pin $pin: its driver $name goes from [[$inst getMaster] getName] to $next."
+    utl::info FLW 958 "Clock pin $pin: its driver $name goes from [[$inst getMaster] getName] to $next."
     replace_cell $sta_inst $next
     dict set clock_resized $name $next
     incr sized
@@ -643,6 +822,15 @@ for {set pass 1} {$pass <= 4} {incr pass} {
   set setup_before $setup_after
 }
 step "setup repair"
+
+# Useful skew for what sizing leaves below the target (useful_skew says why). The target leaves
+# room for the route: on release run r25 the ECO's first round read +4.2 ps before its route and
+# +1.8 ps after it.
+set skew_target 8
+set skew_buffers 0
+set skew_registers {}
+set skew_left [useful_skew $skew_target 20]
+step "useful skew"
 
 # Hold, in bulk rounds first, as in the global route stage: each round puts one buffer on every
 # register pin within the margin, and skips a pin whose setup slack could not pay for it. On run
@@ -755,6 +943,8 @@ set changes [list \
   "[dict size $setup_bound] hold endpoints left for want of setup slack,\
     [dict size $unmatched] for want of a single pin." \
   "$rerouted nets lose their wires." \
+  "Useful skew: $skew_buffers clock buffers ahead of [dict size $skew_registers] registers\
+    ([join [dict keys $skew_registers] {, }]); [llength $skew_left] endpoints left below $skew_target ps at SS." \
   "[dict size $clock_resized] clock drivers sized up for clock-pin slew\
     ([join [lmap {name master} $clock_resized {string cat "$name to $master"}] {, }]);\
     [dict size $clock_left] left over the bar."]

@@ -24,7 +24,7 @@ proc plain_names {} {
     set plain [plain_name [$inst getName]]
     if {$plain eq ""} continue
     if {[$block findInst $plain] ne "NULL"} { error "cannot rename [$inst getName]: $plain exists" }
-    utl::info FLW 920 "Instance [$inst getName] renamed $plain."
+    utl::info FLW 946 "Instance [$inst getName] renamed $plain."
     $inst rename $plain
     incr renamed
   }
@@ -33,10 +33,10 @@ proc plain_names {} {
     set plain [plain_name [$net getName]]
     if {$plain eq ""} continue
     if {[$block findNet $plain] ne "NULL"} { error "cannot rename [$net getName]: $plain exists" }
-    utl::info FLW 921 "Net [$net getName] renamed $plain."
+    utl::info FLW 947 "Net [$net getName] renamed $plain."
     $net rename $plain
     incr renamed
   }
-  utl::info FLW 922 "$renamed instances and nets renamed without brackets."
+  utl::info FLW 948 "$renamed instances and nets renamed without brackets."
   return $renamed
 }

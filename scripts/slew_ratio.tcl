@@ -55,4 +55,4 @@ close $out
 if {$count != [sta::max_slew_violation_count]} {
   error "$count pins read from $report, where the timer counts [sta::max_slew_violation_count]"
 }
-utl::info FLW 940 "$side: $count load pins at 100 ps or more at SS written to $::env(OUT)."
+utl::info FLW 949 "$side: $count load pins at 100 ps or more at SS written to $::env(OUT)."

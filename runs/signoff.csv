@@ -11,16 +11,16 @@ llama_hou,bench_park_entry_pct,100
 llama_hou,bench_reads_outstanding_most,32
 llama_hou,bench_recovered_launch_pct,200
 llama_hou,bench_trav_rate_pct,100
-llama_hou,cell_area_um2,13290.4
+llama_hou,cell_area_um2,13292.7
 llama_hou,core_area_um2,48729.3
 llama_hou,die_area_um2,50700
 llama_hou,excepted_endpoints,316
 llama_hou,exceptions,16
-llama_hou,hold_slack_ns,0.003806
+llama_hou,hold_slack_ns,0.004624
 llama_hou,max_delays_ns,1.111
 llama_hou,period_ns,1.111
-llama_hou,power_mw,87.8548
-llama_hou,setup_slack_ns,-0.00144
+llama_hou,power_mw,87.867
+llama_hou,setup_slack_ns,0.010217
 llama_hou,synth_cells,90681
 llama_hou,timed_endpoints,57664
-llama_hou,wire_length_um,938216
+llama_hou,wire_length_um,938241

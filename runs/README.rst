@@ -365,6 +365,24 @@ the tool.
      - 114 and 6 cells added, 232 and 23 resized in the two ECO rounds, 3
        clock gates sized up (one of them twice); 94,773 placed cells, 13,290 um\ :sup:`2`
 
+   * - r26
+     - commit 004b179 in r24's clone, r24's stages up to the detailed route
+       fresh by the stamps: the ECO takes the port budgets' reference
+       registers as sign-off does at each corner, and skews registers that
+       sizing leaves under 8 ps at SS
+     - release 1.3: the ECO in two rounds (the second called by a clock pin
+       over the bar after the first round's route), the final stage, the
+       whole sign-off run, ``--record`` and ``--release``; compliance
+       154.877 um of trunk wire off M6 and M7
+     - +10.2 (sign-off, SS; the ECO's own timer +10.3)
+     - 0 (sign-off, SS)
+     - +4.6 (sign-off, FF)
+     - r24's: 0 after the first and the final route
+     - the ECO's routes 0: round one's second session (the first stopped on
+       DRT-1231), round two's first
+     - 141 and 3 cells added (5 of them clock buffers for useful skew), 242
+       and 41 resized in the two ECO rounds, 3 clock gates sized up (one of
+       them twice); 94,797 placed cells, 13,293 um\ :sup:`2`
 
 Records: ``r1_trial_placement.rst``, ``r2_outline.rst``, ``r3_ci.rst``,
 ``r4_clock_tree.rst``, ``r5_route.rst``, ``r6_macro_clocks.rst``,
@@ -373,4 +391,4 @@ Records: ``r1_trial_placement.rst``, ``r2_outline.rst``, ``r3_ci.rst``,
 ``r13_trunk_rule.rst``, ``r14_release.rst``, ``r15_release.rst``,
 ``r16_wire_model.rst``, ``r17_trunk_access.rst``, ``r18_trunk_guides.rst``,
 ``r19_bank_row.rst`` (r19 to r21), ``r22_release.rst``, ``r23_release.rst``,
-``r24.rst``, ``r25_release.rst``.
+``r24.rst``, ``r25_release.rst``, ``r26_release.rst``.

@@ -330,7 +330,6 @@ row:
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   frozen       the configuration freezes nothing
    N/A   antenna      the kit has no antenna rules
@@ -370,6 +369,7 @@ row:
            fail wire_length_um: 9.3819e+05, recorded as 9.1648e+05 (within 1.83e+04)
    SIGNOFF FAIL llama_hou (not signed off): 25 passed; failed: slack, clocks, record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
+(The lock line, ``N/A`` since the clone had no locked copy to compare against, is left out above.)
 SIGNOFF FAIL, in 47 minutes. Slack fails only on the stale setup row. Two
 clock pins at TT are over the 60 ps clock pin slew limit by 0.3 ps
 (``tracker/entry_state[29].key[25]``; r23: 57.3 ps at worst). The record fails

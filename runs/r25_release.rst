@@ -89,7 +89,6 @@ below:
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  placement    4 of 4 items passed, 71 s
    PASS  size         2 of 2 items passed, 71 s
    PASS  structure    7 of 7 items passed, 103 s
@@ -123,8 +122,8 @@ below:
    OPEN  record       26 of 27 items passed, 0 s
    SIGNOFF FAIL llama_hou (not signed off): 25 passed; failed: slack, clocks; open: record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-(The ``N/A`` lines of frozen, rebuilt, antenna, levels and faults are left
-out above.) Clocks fail only on the two stale clock-pin slew rows: the worst
+(The ``N/A`` lines of lock, frozen, rebuilt, antenna, levels and faults are
+left out above; lock had no locked copy to compare against in the clone.) Clocks fail only on the two stale clock-pin slew rows: the worst
 clock pin at TT has 55.156 ps, 0 of 13,126 over 60 ps (r24: 60.308 ps on 2).
 The record is open on wire length (938,216 um against release 1.1's 916,485),
 under its pending row. Slack by mode and corner, worst path of each (ps):

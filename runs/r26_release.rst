@@ -100,7 +100,6 @@ minutes beside the ``--record`` run below:
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  size         2 of 2 items passed, 78 s
    PASS  placement    4 of 4 items passed, 88 s
    PASS  structure    7 of 7 items passed, 99 s
@@ -132,8 +131,8 @@ minutes beside the ``--record`` run below:
    PASS  record       27 of 27 items passed, 0 s
    SIGNOFF FAIL llama_hou (not signed off): 27 passed; failed: slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-(The ``N/A`` lines of frozen, antenna, rebuilt, levels and faults are left out
-above.) Slack fails only on the stale setup row: every setup and hold item
+(The ``N/A`` lines of lock, frozen, antenna, rebuilt, levels and faults are
+left out above; lock had no locked copy to compare against in the clone.) Slack fails only on the stale setup row: every setup and hold item
 passes. Slack by mode and corner, worst path of each (ps):
 
 .. list-table::

@@ -13,11 +13,13 @@ is run r26, built by ``make signoff`` at commit 004b179: the post-route ECO,
 GDS, the whole sign-off run and the views, on the stages up to the detailed
 route that run r24 built from the same inputs. ``make handoff-check`` read the
 views back (17 passed, every view with its 1,647 ports as in the RTL), and
-``signoff run --release`` on r26's results gave SIGNOFF PASS. Setup is met at every corner (+10.2 ps at SS in
+``signoff run --release`` on r26's results gave SIGNOFF PASS, the verdict of
+the sign-off command alone. The block is not signed off, since the project's
+compliance report fails on the clock trunk layer rule, and with it ``make
+signoff``: it finds 154.877 um of clock trunk wire off M6 and M7 (the
+project's README lists it). Setup is met at every corner (+10.2 ps at SS in
 functional mode), hold at every corner (+4.6 ps at FF), and slew, capacitance
-and fanout at every corner; clock-pin slew is at most 55.5 ps at TT. The
-project's compliance report still finds 154.877 um of clock trunk wire off M6
-and M7 (the project's README lists it). On r26 the clock tree reads 345.4 ps
+and fanout at every corner; clock-pin slew is at most 55.5 ps at TT. On r26 the clock tree reads 345.4 ps
 of insertion and 76.8 ps of skew at SS, 291.2 and 68.4 at TT and 263.5 and
 69.6 at FF after routing (``make clock-report``), static drop is 1.95% at
 87.9 mW, and the block has 94,797 placed standard cells. The ECO clocks seven

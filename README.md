@@ -6,7 +6,7 @@ Llama-HOU is the hit-object and deferred-invoke unit of a ray-tracing shader cor
 
 Release 1.3 is run r26 (`runs/r26_release.rst`): `make signoff NUM_CORES=12` at commit 004b179, with every stage up to the flow's detailed route taken from run r24's build of the same inputs (the stage stamps found them fresh) and the ECO stage, the final stage, GDS, the whole sign-off run, the project's own checks and the hand-off views run by that one invocation. The ECO now counts the port budgets from the register that sign-off takes at each corner, and gives a later clock to registers whose input paths sizing cannot mend while their own paths have slack (commit 004b179). Setup at SS in functional mode, missed by 1.4 ps in release 1.2 (r25), is met: +10.2 ps in sign-off, where the ECO's last report read +10.3 ps. The clock trunk layer rule of the project's compliance report is still not met (154.877 um of trunk wire off M6 and M7), and is listed in `signoff/pending`. Every layout figure below is r26's unless a row names another run.
 
-`signoff run --release` on r26's results (commit 3076469's pending list and record, the lock compared) gave **SIGNOFF PASS**: 29 checks passed, none failed or open. It is the first release run of the project to pass. It does not cover the first manufacturability rule as the project's own compliance report reads it: that report still finds trunk wire off M6 and M7, which sign-off does not judge, so the block is signed off with that rule listed as not met.
+`signoff run --release` on r26's results (commit 3076469's pending list and record, the lock compared) gave **SIGNOFF PASS**: 29 checks passed, none failed or open. It is the first release run of the project to pass, and it is the verdict of the sign-off command alone. **The block is not signed off**: it is signed off when one `make signoff` run gives SIGNOFF PASS and the project's own checks pass, and the project's compliance report, one of those checks, fails on the clock trunk layer rule (154.877 um of trunk wire off M6 and M7, which the sign-off command does not judge), so `make signoff` fails.
 
 RTL freeze: the RTL in `rtl/` is frozen as of commit d360441, which set the tracker to 32 entries. A later RTL change needs a reason from a report, a review row or a failing test, named in its commit. Commit e9ee9fd changed it for the failing test `construct_race`: a traversal object accepted with the last free handle, at the same edge as a CONSTRUCT or one edge after it, waited for the next RELEASE, since the CONSTRUCT took that handle. A CONSTRUCT now takes a pool handle only while the pools hold more handles than the objects in the traversal skid, and `trav_ready` asks for one more free handle while a CONSTRUCT is accepted (the plan, Traversal and allocation).
 
@@ -67,7 +67,7 @@ The bench, coverage and mutant figures come from CI's functional sign-off in a d
 | scan chains | every chain shifts | every chain flushed on the final netlist, 13,126 scan flops in 8 chains (`make scan-shift`: PASS) | r26 | met |
 | static IR drop | 2.5% per rail, sources on M8 | 1.95% (13.7 mV) at 87.9 mW, fed at the M8 supply pins | r26 sign-off | met |
 | compliance report (trunk layers, reserved M7, padding) | no trunk wire off M6/M7 beyond pin access, nothing within the spacing of a reserved track, no padding violation | 154.877 um of trunk wire off M6/M7 in 1,024 shapes beyond the pin-access bound, as on r25 and r24 (r23: 142.154 um; r15: 214.7 um); 0 shapes on reserved M7 tracks; 0 padding violations | r26 | **not met** (trunk layers) |
-| sign-off | SIGNOFF PASS | release 1.3 `--release`: SIGNOFF PASS, 29 checks passed (release 1.2: SIGNOFF FAIL on setup at SS, -1.4 ps; release 1.1: the same, at -4.1 ps; release 1.0: electrical, on slew) | r26 release run | met |
+| sign-off | SIGNOFF PASS and the project's own checks pass | release 1.3 `--release`: SIGNOFF PASS, 29 checks passed (release 1.2: SIGNOFF FAIL on setup at SS, -1.4 ps; release 1.1: the same, at -4.1 ps; release 1.0: electrical, on slew); the compliance report fails on the trunk layers, so `make signoff` fails | r26 release run, `make signoff` | **not met** (compliance report, trunk layers) |
 
 ## What is done and what is open
 

@@ -18,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 .PHONY: all synth floorplan global-place place cts check-floorplan check-floorplan-bad \
 	placed-timing early picture clean-flow model model-variants bench xcheck count-cells \
-	route eco final check-layout check-layout-bad compliance compliance-bad \
+	route eco trunk final check-layout check-layout-bad compliance compliance-bad \
 	scan-shift scan-shift-bad clock-report clock-report-bad signoff checks-bad grt-trial \
 	stamps-sync stamps-status stamps-record stamps-bad bench-assert bench-assert-bad \
 	handoff handoff-check handoff-check-bad
@@ -136,7 +136,28 @@ $(RESULTS)/5_route_pre_eco.odb: $(RESULTS)/5_3_fillcell.odb
 
 eco: route $(RESULTS)/5_route_pre_eco.odb
 
-final: eco
+# The trunk ECO stage routes again on M6 and M7 the trunk nets that the global route ran below M6
+# between pins, and writes 5_route.odb again, with the ECO stage's database kept as
+# 5_route_pre_trunk.odb, which marks the stage as done. Its route session ends with status 3 on
+# DRT-1231, as the ECO's does, and then runs again from 5_trunk_unrouted.odb, three times at most.
+TRUNK_ECO = RESULTS=$(RESULTS) REPORTS=$(REPORTS) FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(CURDIR)/flow PROJECT_DIR=$(CURDIR) \
+	openroad -exit -no_init -threads $(NUM_CORES) flow/trunk_eco.tcl
+
+$(RESULTS)/5_route_pre_trunk.odb: $(RESULTS)/5_route_pre_eco.odb
+	mkdir -p $(LOGS) $(REPORTS)
+	rm -f $(RESULTS)/5_trunk_unrouted.odb
+	for attempt in 1 2 3; do \
+		status=0; $(TRUNK_ECO) > $(LOGS)/5_5_trunk.log || status=$$?; \
+		cp $(LOGS)/5_5_trunk.log $(LOGS)/5_5_trunk_$$attempt.log; \
+		[ $$status -eq 3 ] || break; \
+	done; \
+	[ $$status -eq 0 ] || { echo "trunk ECO session ended with status $$status"; exit 1; }
+	test -f $@
+	$(STAMPS) record trunk
+
+trunk: eco $(RESULTS)/5_route_pre_trunk.odb
+
+final: trunk
 	+$(AFTER_SYNTH) finish
 	$(STAMPS) record final
 

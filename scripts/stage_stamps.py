@@ -29,6 +29,7 @@ STAGES = [
     ("global-route", ["5_1_grt_routed.odb?", "5_1_grt_setup.odb?", "5_1_grt.sdc", "5_1_grt.odb"]),
     ("route", ["5_2_route.odb", "5_3_fillcell.odb", "5_route.odb", "5_route.sdc"]),
     ("eco", ["5_route_pre_eco.sdc", "5_route_pre_eco.odb"]),
+    ("trunk", ["5_route_pre_trunk.sdc", "5_route_pre_trunk.odb"]),
     ("final", ["6_1_fill.v?", "6_1_fill.odb", "6_1_fill.sdc", "6_final.sdc", "logs/6_report.log",
                "6_final.odb", "6_final.def", "6_final.v", "6_final.spef?", "6_1_merged.gds",
                "6_final.gds"]),
@@ -36,12 +37,14 @@ STAGES = [
 STAGE_NAMES = [name for name, _ in STAGES]
 
 # the project's own stage scripts, which the flow configuration does not name
-OWN_SCRIPTS = {"global-route": ["flow/global_route.tcl"], "eco": ["flow/eco.tcl"]}
+OWN_SCRIPTS = {"global-route": ["flow/global_route.tcl"], "eco": ["flow/eco.tcl"], "trunk": ["flow/trunk_eco.tcl"]}
 
-# The ECO stage writes the route stage's database again in place and keeps the detailed router's
-# own copy under another name. When the ECO is stale and the route is not, that copy is put back
-# rather than removed, since the route stage would otherwise run again from its global route.
-KEPT_COPIES = {"eco": {"5_route_pre_eco.odb": "5_route.odb", "5_route_pre_eco.sdc": "5_route.sdc"}}
+# The ECO and trunk ECO stages each write the route stage's database again in place and keep the
+# copy that they started from under another name. When such a stage is stale and the route is not,
+# its copy is put back rather than removed, since the route stage would otherwise run again from its
+# global route. The latest stage's copy goes back first, so that the earliest stale stage's is left.
+KEPT_COPIES = {"eco": {"5_route_pre_eco.odb": "5_route.odb", "5_route_pre_eco.sdc": "5_route.sdc"},
+               "trunk": {"5_route_pre_trunk.odb": "5_route.odb", "5_route_pre_trunk.sdc": "5_route.sdc"}}
 
 # hooks by the flow step in their names, PRE_<STEP>_TCL and POST_<STEP>_TCL
 HOOK_STAGES = {
@@ -320,7 +323,7 @@ def sync(flow, keep):
         raise StampError(f"{flow.results} holds results but no stamps: record the stages that they "
                          "match with 'make stamps-record RECORD=...', or remove them with 'make clean-flow'")
     # An ECO stopped between its renames leaves a copy without its original.
-    for stage, copies in KEPT_COPIES.items():
+    for stage, copies in reversed(KEPT_COPIES.items()):
         if any(flow.path(copy).exists() and not flow.path(original).exists() for copy, original in copies.items()):
             put_back(flow, stage)
     rows = survey(flow, current)
@@ -330,7 +333,7 @@ def sync(flow, keep):
     results = dict(STAGES)
     if not keep:
         owners = {name.rstrip("?"): stage for stage, names in STAGES for name in names}
-        for stage in stale:
+        for stage in reversed(stale):
             if stage in KEPT_COPIES and all(owners[name] in fresh for name in KEPT_COPIES[stage].values()):
                 put_back(flow, stage)
 
@@ -388,6 +391,7 @@ def record(flow, stage, now=False):
 def selftest(make_settings):
     hook = "flow/cts_post.tcl"
     eco = "flow/eco.tcl"
+    trunk = "flow/trunk_eco.tcl"
     expected = STAGE_NAMES[STAGE_NAMES.index("cts"):]
     failures = []
 
@@ -430,18 +434,36 @@ def selftest(make_settings):
         expect(oldest > (copy / hook).stat().st_mtime, f"every result is newer than {hook}")
         expect(newest <= time.time(), "no result is dated in the future")
 
-        print(f"== {eco} changed by one byte, after the ECO rewrote the routed database")
+        print(f"== {trunk} changed by one byte, after both ECO stages rewrote the routed database")
         flow.path("5_route_pre_eco.odb").write_text("detailed route")
-        flow.path("5_route.odb").write_text("detailed route and ECO")
+        flow.path("5_route_pre_trunk.odb").write_text("detailed route and ECO")
+        flow.path("5_route.odb").write_text("detailed route, ECO and trunk ECO")
+        with open(copy / trunk, "ab") as handle:
+            handle.write(b"\n")
+        rows = sync(flow, keep=False)
+        stale = [stage for stage, fresh, _ in rows if not fresh]
+        expect(stale == ["trunk", "final"], "exactly trunk, final are stale")
+        expect(flow.path("5_route.odb").read_text() == "detailed route and ECO",
+               "sync puts the ECO stage's 5_route.odb back")
+        expect(flow.path("5_route_pre_eco.odb").read_text() == "detailed route", "sync keeps the ECO stage's results")
+        for stage in stale:
+            for name in dict(STAGES)[stage]:
+                flow.path(name).touch()
+            record(flow, stage)
+
+        print(f"== {eco} changed by one byte, after both ECO stages rewrote the routed database")
+        flow.path("5_route_pre_eco.odb").write_text("detailed route")
+        flow.path("5_route_pre_trunk.odb").write_text("detailed route and ECO")
+        flow.path("5_route.odb").write_text("detailed route, ECO and trunk ECO")
         with open(copy / eco, "ab") as handle:
             handle.write(b"\n")
         rows = sync(flow, keep=False)
         stale = [stage for stage, fresh, _ in rows if not fresh]
-        expect(stale == ["eco", "final"], "exactly eco, final are stale")
+        expect(stale == ["eco", "trunk", "final"], "exactly eco, trunk, final are stale")
         expect(flow.path("5_route.odb").read_text() == "detailed route", "sync puts the detailed route's 5_route.odb back")
         kept = all(flow.path(name).exists() for stage, results in STAGES if stage not in stale for name in results)
         removed = not any(flow.path(name).exists() for stage in stale for name in dict(STAGES)[stage])
-        expect(kept and removed, "sync keeps the route stage's results and removes those of eco and final")
+        expect(kept and removed, "sync keeps the route stage's results and removes those of eco, trunk and final")
         for stage in stale:
             for name in dict(STAGES)[stage]:
                 flow.path(name).touch()

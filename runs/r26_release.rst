@@ -252,10 +252,11 @@ run, from 16:23 to 17:18, beside the own checks and views and a CI dry run:
    PASS  record       27 of 27 items passed, 0 s
    SIGNOFF PASS llama_hou: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-(The ``N/A`` lines are left out above.) Release 1.3 passes sign-off. The
-project's own compliance report still fails the trunk layer rule (154.877 um
-of clock trunk wire off M6 and M7), which sign-off does not judge; it stays
-in ``signoff/pending`` and in the README's open list.
+(The ``N/A`` lines are left out above.) Release 1.3 passes the sign-off
+command's release run, but the block is not signed off: the project's own
+compliance report, which ``make signoff`` runs, fails the trunk layer rule
+(154.877 um of clock trunk wire off M6 and M7), which the sign-off command
+does not judge; it stays in ``signoff/pending`` and in the README's open list.
 
 A CI dry run (``bash .ci/run``) on a fresh clone of commit 3076469 with an
 empty home, confined to 3 cores beside the runs above, passed 8 of 8 steps in

@@ -16,11 +16,11 @@ llama_hou,core_area_um2,48729.3
 llama_hou,die_area_um2,50700
 llama_hou,excepted_endpoints,316
 llama_hou,exceptions,16
-llama_hou,hold_slack_ns,0.004624
+llama_hou,hold_slack_ns,0.006002
 llama_hou,max_delays_ns,1.111
 llama_hou,period_ns,1.111
-llama_hou,power_mw,87.867
-llama_hou,setup_slack_ns,0.010217
+llama_hou,power_mw,87.8664
+llama_hou,setup_slack_ns,0.006829
 llama_hou,synth_cells,90681
 llama_hou,timed_endpoints,57664
-llama_hou,wire_length_um,938241
+llama_hou,wire_length_um,938242

@@ -8,27 +8,28 @@ core's own wiring. Everything else on M1 to M7 belongs to the block. This page
 is for the team that places and routes the shader core around it: what the
 block needs at its pins, what it leaves free, and which views describe it.
 
-The views are built from the final database of one routed run. Release 1.3
-is run r26, built by ``make signoff`` at commit 004b179: the post-route ECO,
-GDS, the whole sign-off run and the views, on the stages up to the detailed
-route that run r24 built from the same inputs. ``make handoff-check`` read the
-views back (17 passed, every view with its 1,647 ports as in the RTL), and
-``signoff run --release`` on r26's results gave SIGNOFF PASS, the verdict of
-the sign-off command alone. The block is not signed off, since the project's
-compliance report fails on the clock trunk layer rule, and with it ``make
-signoff``: it finds 154.877 um of clock trunk wire off M6 and M7 (the
-project's README lists it). Setup is met at every corner (+10.2 ps at SS in
-functional mode), hold at every corner (+4.6 ps at FF), and slew, capacitance
-and fanout at every corner; clock-pin slew is at most 55.5 ps at TT. On r26 the clock tree reads 345.4 ps
-of insertion and 76.8 ps of skew at SS, 291.2 and 68.4 at TT and 263.5 and
-69.6 at FF after routing (``make clock-report``), static drop is 1.95% at
-87.9 mW, and the block has 94,797 placed standard cells. The ECO clocks seven
-of the ``mem_req_addr`` output registers (bits 12, 25, 26, 41, 48, 50 and 57)
-later than their neighbours, by one BUFx2 each (about 15 to 20 ps at SS in
-the session on r25's database that tried the step), to meet setup from
+The views are built from the final database of one routed run. Release 1.4
+is run r27, built by ``make signoff`` at commit a87c400: the trunk ECO, GDS and
+the views, on the stages up to the detailed route that run r24 built and the
+post-route ECO that release run r26 ran, from the same inputs.
+``make handoff-check`` read the views back (17 passed, every view with its
+1,647 ports as in the RTL), and ``signoff run --release`` on r27's results
+gave SIGNOFF PASS, the verdict of the sign-off command alone. The block is not
+signed off, since the project's compliance report fails on the clock trunk
+layer rule, and with it ``make signoff``: it finds 137.978 um of clock trunk
+wire off M6 and M7 (the project's README lists it). Setup is met at every
+corner (+6.8 ps at SS in functional mode), hold at every corner (+6.0 ps at
+FF), and slew, capacitance and fanout at every corner; clock-pin slew is at
+most 55.5 ps at TT. On r27 the clock tree reads 345.4 ps of insertion and
+76.8 ps of skew at SS, 291.2 and 68.7 at TT and 263.5 and 69.9 at FF after
+routing (``make clock-report``), static drop is 1.95% at 87.9 mW, and the
+block has 94,797 placed standard cells. The ECO clocks seven of the
+``mem_req_addr`` output registers (bits 12, 25, 26, 41, 48, 50 and 57) later
+than their neighbours, by one BUFx2 each (about 15 to 20 ps at SS in the
+session on r25's database that tried the step), to meet setup from
 ``mem_req_ready``; the Liberty models carry those outputs' later arrival. The
 tables below that name release run r15 were read on r15's views and have not
-been read again on r26's; pins, layers and reserved tracks are set by the
+been read again on r27's; pins, layers and reserved tracks are set by the
 flow's scripts and stay as described. Figures marked r23, r14, r11 or r7 come
 from earlier runs.
 

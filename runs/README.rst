@@ -383,6 +383,21 @@ the tool.
      - 141 and 3 cells added (5 of them clock buffers for useful skew), 242
        and 41 resized in the two ECO rounds, 3 clock gates sized up (one of
        them twice); 94,797 placed cells, 13,293 um\ :sup:`2`
+   * - r27
+     - commit a87c400 in r24's clone, r24's stages up to the detailed route
+       and r26's ECO fresh by the stamps: the trunk ECO stage lifts to M6
+       and M7 the trunk guides that the global route left below M6 between
+       pins, and routes those nets again
+     - release 1.4: the trunk ECO, the final stage, ``--record`` and
+       ``--release`` (the whole sign-off run inside ``make`` killed for
+       memory and run again); compliance 137.978 um of trunk wire off M6
+       and M7
+     - +6.8 (sign-off, SS)
+     - 0 (sign-off, SS)
+     - +6.0 (sign-off, FF)
+     - r24's: 0 after the first and the final route
+     - the trunk ECO's route 0 after its second pass
+     - 1 net routed again; 94,797 placed cells, 13,293 um\ :sup:`2`
 
 Records: ``r1_trial_placement.rst``, ``r2_outline.rst``, ``r3_ci.rst``,
 ``r4_clock_tree.rst``, ``r5_route.rst``, ``r6_macro_clocks.rst``,
@@ -391,4 +406,4 @@ Records: ``r1_trial_placement.rst``, ``r2_outline.rst``, ``r3_ci.rst``,
 ``r13_trunk_rule.rst``, ``r14_release.rst``, ``r15_release.rst``,
 ``r16_wire_model.rst``, ``r17_trunk_access.rst``, ``r18_trunk_guides.rst``,
 ``r19_bank_row.rst`` (r19 to r21), ``r22_release.rst``, ``r23_release.rst``,
-``r24.rst``, ``r25_release.rst``, ``r26_release.rst``.
+``r24.rst``, ``r25_release.rst``, ``r26_release.rst``, ``r27_release.rst``.

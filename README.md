@@ -2,13 +2,20 @@
 
 Llama-HOU is the hit-object and deferred-invoke unit of a ray-tracing shader core. It holds up to 512 hit objects, written by the traversal unit at one a cycle, lets shaders query, modify, construct and release them through a 128-bit request port, and turns pairs of deferred invokes into shader launches. A refetch tracker of 32 entries (`TRACKER_ENTRIES`, 32 to 56 accepted) fetches each invoke's shader-table record once and shares it between every invoke that needs it, and a park FIFO keeps launches in order within each wave while records are fetched. The block is one flat design, `llama_hou`, on ASAP7 at 900 MHz at the SS corner, with eleven SRAM macros, under three manufacturability rules: clock trunks on M6 and M7 only, one M7 track in four reserved, and one site of padding beside every cell with six or more signal pins.
 
-<img src="runs/r26_final.png" width="480" alt="llama_hou final layout of release run r26">
+<img src="runs/r27_final.png" width="480" alt="llama_hou final layout of release run r27">
 
-Release 1.3 is run r26 (`runs/r26_release.rst`): `make signoff NUM_CORES=12` at commit 004b179, with every stage up to the flow's detailed route taken from run r24's build of the same inputs (the stage stamps found them fresh) and the ECO stage, the final stage, GDS, the whole sign-off run, the project's own checks and the hand-off views run by that one invocation. The ECO now counts the port budgets from the register that sign-off takes at each corner, and gives a later clock to registers whose input paths sizing cannot mend while their own paths have slack (commit 004b179). Setup at SS in functional mode, missed by 1.4 ps in release 1.2 (r25), is met: +10.2 ps in sign-off, where the ECO's last report read +10.3 ps. The clock trunk layer rule of the project's compliance report is still not met (154.877 um of trunk wire off M6 and M7), and is listed in `signoff/pending`. Every layout figure below is r26's unless a row names another run.
+Release 1.4 is run r27 (`runs/r27_release.rst`): `make signoff NUM_CORES=12` at commit a87c400, with every stage up to the flow's detailed route taken from run r24's build and the ECO stage's database from release run r26's, both of the same inputs (the stage stamps found them fresh), and the new trunk ECO stage, the final stage, GDS, the project's own checks and the hand-off views run by that one invocation. The trunk ECO stage (commit a87c400) routes again on M6 and M7 the trunk nets whose guides the global route left below M6 between pins: on r26's ECO database one clock gate branch net, which had 19.0 um of trunk wire on M4 and M5. The project's compliance report now finds 137.978 um of trunk wire off M6 and M7 (release 1.3: 154.877 um; release 1.1: 142.154 um); the rule is still not met and is listed in `signoff/pending`. Setup at SS is met (+6.8 ps; release 1.3: +10.2 ps) and hold at FF (+6.0 ps; release 1.3: +4.6 ps). Every layout figure below is r27's unless a row names another run.
 
-`signoff run --release` on r26's results (commit 3076469's pending list and record, the lock compared) gave **SIGNOFF PASS**: 29 checks passed, none failed or open. It is the first release run of the project to pass, and it is the verdict of the sign-off command alone. **The block is not signed off**: it is signed off when one `make signoff` run gives SIGNOFF PASS and the project's own checks pass, and the project's compliance report, one of those checks, fails on the clock trunk layer rule (154.877 um of trunk wire off M6 and M7, which the sign-off command does not judge), so `make signoff` fails.
+`signoff run --release` on r27's results (commit 76c3010's pending list and record, the lock compared) gave **SIGNOFF PASS**: 29 checks passed, none failed or open, as on release 1.3; that is the verdict of the sign-off command alone. **The block is not signed off**: it is signed off when one `make signoff` run gives SIGNOFF PASS and the project's own checks pass, and the project's compliance report, one of those checks, fails on the clock trunk layer rule (137.978 um of trunk wire off M6 and M7, which the sign-off command does not judge), so `make signoff` fails.
 
 RTL freeze: the RTL in `rtl/` is frozen as of commit d360441, which set the tracker to 32 entries. A later RTL change needs a reason from a report, a review row or a failing test, named in its commit. Commit e9ee9fd changed it for the failing test `construct_race`: a traversal object accepted with the last free handle, at the same edge as a CONSTRUCT or one edge after it, waited for the next RELEASE, since the CONSTRUCT took that handle. A CONSTRUCT now takes a pool handle only while the pools hold more handles than the objects in the traversal skid, and `trav_ready` asks for one more free handle while a CONSTRUCT is accepted (the plan, Traversal and allocation).
+
+## Release 1.4
+
+- Run: r27, `make signoff NUM_CORES=12` (12 threads, confined to 12 of the 15 cores) at commit a87c400, started at 19:37:52 UTC in run r24's clone. The stage stamps found synthesis to the ECO fresh at that commit, so those results are r24's build up to the detailed route (`runs/r24.rst`) and r26's ECO (`runs/r26_release.rst`); the trunk ECO, the final stage, the own checks and the views ran in that one invocation. `runs/r27_release.rst` gives each stage's time and lines.
+- Time: trunk ECO 42.4 min (one guide set lifted, detailed route 34.1 min at 37.4 GB peak); final stage 8 min; 1 h 43 min for the invocation (19:37:52 to 21:20:29).
+- Verdict: the whole sign-off run inside `make signoff` was killed by the kernel for want of memory after 12 minutes, while the `--record` run and a CI dry run ran beside it; its parasitics were complete and equal the `--record` run's, and the own checks and views went on. It was run again by hand in the clone at the same commit, beside the release run: SIGNOFF PASS, 28 passed, not applicable: lock (no locked copy in a clone), frozen, antenna, rebuilt, levels, faults. `runs/signoff.csv` was recorded from r27 by `signoff run --record` in a run of its own (SIGNOFF PASS, 28 passed); commit 76c3010 commits it with the compliance row. `signoff run signoff/llama_hou.toml --release` then ran once on r27's results from the working copy at commit 76c3010, with the lock compared (60 minutes, beside the rerun of the whole sign-off run): **SIGNOFF PASS**, 29 passed, not applicable: frozen, antenna, rebuilt, levels, faults.
+- Delivered files (in `build/flow/results/asap7/llama_hou/base/handoff`, read back by `make handoff-check`: HANDOFF CHECK PASS, 17 passed): the same 18 files as release 1.0, built from r27's final database.
 
 ## Release 1.3
 
@@ -40,7 +47,7 @@ RTL freeze: the RTL in `rtl/` is frozen as of commit d360441, which set the trac
 
 ## Targets and results
 
-The bench, coverage and mutant figures come from CI's functional sign-off in a dry run on a fresh clone of commit 3ff0dd3, with the current RTL and the twelve bench runs (r25's whole sign-off run ran the eleven of its time and gave the same coverage and mutant figures to the first decimal). The layout figures come from release run r26 (`runs/r26_release.rst`): the whole sign-off run inside its `make signoff` and the own checks on its final database, except where a row names another run.
+The bench, coverage and mutant figures come from CI's functional sign-off in a dry run on a fresh clone of commit 3ff0dd3, with the current RTL and the twelve bench runs (r25's whole sign-off run ran the eleven of its time and gave the same coverage and mutant figures to the first decimal). The layout figures come from release run r27 (`runs/r27_release.rst`): its `--record` run and the own checks on its final database, except where a row names another run.
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
@@ -51,23 +58,23 @@ The bench, coverage and mutant figures come from CI's functional sign-off in a d
 | testbench runs | all pass | 12 of 12 runs at 32 entries, `construct_race` among them; the eleven earlier runs also at 40 and 56 entries once (`doc/verification.rst`) | CI dry run, commit 3ff0dd3 | met |
 | coverage | 90% of lines and branches | 99.34% of lines, 98.98% of branches | CI dry run, commit 3ff0dd3 | met |
 | mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 100%; both survivors shown equivalent in `doc/verification.rst` | CI dry run, commit 3ff0dd3 | met |
-| core clock, SS, 5% OCV, 30 ps | no negative slack | +10.2 ps at SS in functional mode (`mem_req_ready` into `tracker/mem_req_addr[28]`; the ECO's own timer read +10.3 ps), +128.3 ps at TT, +182.7 ps at FF; shift mode +811.8 ps at SS. Release 1.2 (r25): -1.4 ps on 3 endpoints; release 1.1 (r23): -4.1 ps on 8 | r26 sign-off | met |
-| hold, SS to FF | no negative slack | +4.6 ps at FF, +14.5 ps at TT, +23.0 ps at SS, both modes (r25: +3.8 ps at FF) | r26 sign-off | met |
-| slew | Liberty and SDC limits | no slew, capacitance or fanout violation at SS, TT or FF in either mode; none on the extracted detailed route before the ECO either (r22: 31, r15: 64) | r26 sign-off | met |
-| ports | a buffer at each port that switches | every switching port buffered | r26 sign-off | met |
-| clock pin slew | at most 60 ps at TT | 55.5 ps at `tracker/entry_state[29].key[25]`, 0 of 13,126 clock pins over (r25: 55.2 ps; r24: 60.3 ps on 2, before the ECO sized up their clock gates); port registers within 42.6 ps of the mean at FF, against 55.6 ps | r26 sign-off | met |
-| placed instances | about 50,000 (the original estimate); the plan corrected to the 89,982 cells synthesized at 32 entries, with 10% for repair | 94,797 standard cells, at most 98,980 allowed (r25: 94,773; r23: 95,590; r15: 90,569; the 80 um wire limit adds about 2,900 buffers) | r26 (`make check-layout`) | met against the corrected plan; the original estimate is not met |
+| core clock, SS, 5% OCV, 30 ps | no negative slack | +6.8 ps at SS in functional mode (`mem_req_ready` into `tracker/mem_req_addr[28]`), +128.3 ps at TT, +184.5 ps at FF; shift mode +811.8 ps at SS. Release 1.3 (r26): +10.2 ps on the same path, whose port budget's reference register moved with the trunk ECO's clock net; release 1.2 (r25): -1.4 ps on 3 endpoints; release 1.1 (r23): -4.1 ps on 8 | r27 sign-off | met |
+| hold, SS to FF | no negative slack | +6.0 ps at FF, +14.5 ps at TT, +23.9 ps at SS, both modes (r26: +4.6 ps at FF) | r27 sign-off | met |
+| slew | Liberty and SDC limits | no slew, capacitance or fanout violation at SS, TT or FF in either mode; none on the extracted detailed route before the ECO either (r22: 31, r15: 64) | r27 sign-off | met |
+| ports | a buffer at each port that switches | every switching port buffered | r27 sign-off | met |
+| clock pin slew | at most 60 ps at TT | 55.5 ps at `tracker/entry_state[29].key[25]`, 0 of 13,126 clock pins over (r26 the same; r25: 55.2 ps; r24: 60.3 ps on 2, before the ECO sized up their clock gates); port registers within 42.7 ps of the mean at FF, against 55.6 ps | r27 sign-off | met |
+| placed instances | about 50,000 (the original estimate); the plan corrected to the 89,982 cells synthesized at 32 entries, with 10% for repair | 94,797 standard cells, at most 98,980 allowed (r25: 94,773; r23: 95,590; r15: 90,569; the 80 um wire limit adds about 2,900 buffers) | r27 (`make check-layout`) | met against the corrected plan; the original estimate is not met |
 | outline | 4:3 at 52% starting utilization; die area at most 50,700 um2 | 260 x 195 um (50,700 um2), 52.6% at floorplan | r23 | met |
-| SLVT share | at most 28% of instances | 1.88% (1,783 of 94,797 cells) (r25: 1.85%) | r26 (`make check-layout`) | met |
-| core clock insertion and skew | at most 350 ps and 80 ps over registers and macro pins, SS to FF | routed and extracted: SS 345.4 ps and 76.8 ps, TT 291.2 and 68.4, FF 263.5 and 69.6, within 5 ps and 4 ps of the limits at SS, the same as r25 and r24 to 0.1 ps (r23: SS 329.7 ps and 45.4 ps) (`make clock-report`) | r26 | met |
-| macro clocks behind a gate | none | none (`make clock-report`: 0 macro gate faults at SS, TT and FF) | r26 | met |
-| global route overflow | none before detailed routing | 0 after the stage's first and final routes | r24 (r26's global route) | met |
-| detailed route | no violation, no short | the flow's detailed route 0 violations after 8 passes (r24's, which r26 takes); the ECO's routes 0 in both rounds; LVS clean (0 opens, 0 shorts); the sign-off routing check passes | r26 | met |
-| DRC | only the classes that a stock block has | the deck check passes, with 43,581 markers in the classes it allows (r25: 43,576), not judged further | r26 sign-off | met |
-| scan chains | every chain shifts | every chain flushed on the final netlist, 13,126 scan flops in 8 chains (`make scan-shift`: PASS) | r26 | met |
-| static IR drop | 2.5% per rail, sources on M8 | 1.95% (13.7 mV) at 87.9 mW, fed at the M8 supply pins | r26 sign-off | met |
-| compliance report (trunk layers, reserved M7, padding) | no trunk wire off M6/M7 beyond pin access, nothing within the spacing of a reserved track, no padding violation | 154.877 um of trunk wire off M6/M7 in 1,024 shapes beyond the pin-access bound, as on r25 and r24 (r23: 142.154 um; r15: 214.7 um); 0 shapes on reserved M7 tracks; 0 padding violations | r26 | **not met** (trunk layers) |
-| sign-off | SIGNOFF PASS and the project's own checks pass | release 1.3 `--release`: SIGNOFF PASS, 29 checks passed (release 1.2: SIGNOFF FAIL on setup at SS, -1.4 ps; release 1.1: the same, at -4.1 ps; release 1.0: electrical, on slew); the compliance report fails on the trunk layers, so `make signoff` fails | r26 release run, `make signoff` | **not met** (compliance report, trunk layers) |
+| SLVT share | at most 28% of instances | 1.88% (1,783 of 94,797 cells) (r25: 1.85%) | r27 (`make check-layout`) | met |
+| core clock insertion and skew | at most 350 ps and 80 ps over registers and macro pins, SS to FF | routed and extracted: SS 345.4 ps and 76.8 ps, TT 291.2 and 68.7, FF 263.5 and 69.9, within 5 ps and 4 ps of the limits at SS, the same as r26, r25 and r24 at SS to 0.1 ps (r23: SS 329.7 ps and 45.4 ps) (`make clock-report`) | r27 | met |
+| macro clocks behind a gate | none | none (`make clock-report`: 0 macro gate faults at SS, TT and FF) | r27 | met |
+| global route overflow | none before detailed routing | 0 after the stage's first and final routes | r24 (r27's global route) | met |
+| detailed route | no violation, no short | the flow's detailed route 0 violations after 8 passes (r24's, which r27 takes); the ECO's routes 0 in both rounds (r26's); the trunk ECO's route 0 after its second pass; LVS clean (0 opens, 0 shorts); the sign-off routing check passes | r27 | met |
+| DRC | only the classes that a stock block has | the deck check passes, with 43,581 markers in the classes it allows (r26 the same; r25: 43,576), not judged further | r27 sign-off | met |
+| scan chains | every chain shifts | every chain flushed on the final netlist, 13,126 scan flops in 8 chains (`make scan-shift`: PASS) | r27 | met |
+| static IR drop | 2.5% per rail, sources on M8 | 1.95% (13.7 mV) at 87.9 mW, fed at the M8 supply pins | r27 sign-off | met |
+| compliance report (trunk layers, reserved M7, padding) | no trunk wire off M6/M7 beyond pin access, nothing within the spacing of a reserved track, no padding violation | 137.978 um of trunk wire off M6/M7 in 1,017 shapes beyond the pin-access bound (r26, r25 and r24: 154.877 um; r23: 142.154 um; r15: 214.7 um); 0 shapes on reserved M7 tracks; 0 padding violations | r27 | **not met** (trunk layers) |
+| sign-off | SIGNOFF PASS and the project's own checks pass | release 1.4 `--release`: SIGNOFF PASS, 29 checks passed (release 1.3: the same; release 1.2: SIGNOFF FAIL on setup at SS, -1.4 ps; release 1.1: the same, at -4.1 ps; release 1.0: electrical, on slew); the compliance report fails on the trunk layers, so `make signoff` fails | r27 release run, `make signoff` | **not met** (compliance report, trunk layers) |
 
 ## What is done and what is open
 
@@ -80,9 +87,10 @@ Done:
 - The designed `core_clk` tree (`flow/clock_tree.tcl`, `flow/clock_balance.tcl`): root by the pin, an M6/M7 trunk to the die centre under its own routing rule (0.16 um on M6, minimum width with double spacing on M7), an H-tree of four quadrant and sixteen tap buffers over regions of equal register count, the tool's small trees below the taps, clock gates cloned to the leaf level and grown on a tree of their own from a second branch buffer, every group balanced by its mean latency, each macro on its own buffer fed from the level that brings it nearest the register mean, SLVT clock cells, and every clock net above the leaves routed on M6 and M7.
 - The project's own global route stage (`flow/global_route.tcl`): the tree builder's own routing rules taken off its tap nets (with them the router stopped on GRT-0229 in run r21), unbuffered input ports and `scan_en` buffered, trunk cells moved clear of the M5 and M6 straps and fixed, five congestion rounds, slew repair with a 35% margin derived in the plan (Bank row), setup repair, hold repair in bulk rounds with the 6 ps margin that the plan derives, a fresh final route, setup repair on it and one more hold pass, and last the trunk nets' guides below M6 cut to their pins (`flow/trunk_guides.tcl`, since commit d502c05), except a guide whose cut would split its net's guides, with a stop if any trunk net's guides fall apart all the same (since commit 5d99303, after r24's detailed route stopped on DRT-0218).
 - The post-route ECO stage (`flow/eco.tcl`, `make eco`, between the detailed route and the final stage, in three sessions so that the detailed router never shares memory with the timer): the routed database extracted in a session of its own and read for the slow and the fast corner, whole rather than reduced (since commit d01359d: a reduced net lost its model when a cell on it changed and was timed on its pin loads alone, so on r24 the repair read +12.1 ps where its route read -18.2 ps), with the constraints read on those parasitics as sign-off reads them and the parasitics read once more for the output loads that the constraints set (since commit 8b76ead; read before the parasitics, the port budgets counted from a register chosen on pin loads alone, and on r24 the repair saw 97 hold misses at FF instead of 11), the port budgets' reference taken as sign-off takes it in its session of each corner, the maximum port delays from the register nearest the mean clock arrival at SS and the minimum ones shifted to the register nearest the mean at FF (since commit 004b179; with both corners loaded, `at_mean_arrival` took a register 3.1 ps earlier at SS on r25, and the ECO read +1.7 ps where sign-off read -1.4), then, where setup, hold, slew, capacitance or clock-pin slew miss, the clock gate or buffer behind any register clock pin over 68 ps of slew at SS sized up one step at a time (since commit 28f6b0c; sign-off holds clock pins to 60 ps at TT, and at r24's sign-off such pins had 1.15 to 1.44 times their TT slew at SS), slew repair with buffers of BUFx6f and up (the resizer has no wire estimate for the nets it makes there), setup repair by sizing and threshold voltage only (no pin swaps) to a 12 ps margin (5 ps up to release 1.1), called again while it gains, four times at most, useful skew for the register endpoints that it leaves under 8 ps at SS (since commit 004b179: a BUFx2 or larger ahead of the clock pins of such registers on one clock net, where the registers' own paths keep 20 ps after the shortfall, three passes at most), hold in bulk rounds (the platform's hold buffer HB4xp67 where a pin is short by more than 15 ps and has setup slack to pay for it, BUFx2 elsewhere) and `repair_timing` for what is left, legalization with every unchanged cell locked, the wires of changed nets removed, incremental global route and detailed route in a session of its own (when the router stops on a pin without access, DRT-1231, that pin's net loses its wires too and a new session routes again, three at most; a route that ends with any violation stops the stage), antenna repair, fill, and a last extraction and report. Before its route sessions the trunk nets' guides below M6 are cut to their pins, as in the global route stage. Before its first router command the route session lays a patch of the rule's width over every clock trunk segment wider than its layer's default, since the router reads a routed database's segments at the default width and would otherwise keep only the default spacing from the 0.16 um trunk on M6. When the last report still finds a miss, counting SS setup under 1 ps (7 ps before commit 28f6b0c) and a clock pin over 68 ps at SS as one, a second round of the three sessions runs on the ECO's database. The detailed router's own database is kept as `5_route_pre_eco.odb`.
+- The trunk ECO stage (`flow/trunk_eco.tcl`, `make trunk`, between the ECO and the final stage, since commit a87c400): each guide of a trunk net below M6 that holds no pin, or reaches past the cut to its pins (the guides that the global route stage keeps whole because their cut would split the net, and those it leaves since they hold no pin), gives way to an M6 and an M7 guide over the same box, with only its cut to the pins kept below M6, and the stage stops if any trunk net's guides fall apart; the nets whose guides change lose their wires and are routed again in detail with every other wire in place (on DRT-1231 as in the ECO), then antenna repair and fill. The ECO stage's database is kept as `5_route_pre_trunk.odb`. On r26's ECO database it lifted 11 guides of `clknet_1_1_0_clock_gate_branch_net` and took the trunk wire off M6 and M7 from 154.877 to 137.978 um (run r27).
 - The project's own checks, each seen to fail on its bad input (the `-bad` targets, together `make checks-bad`): `make check-floorplan` (floorplan and scan targets), `make check-layout` (SLVT share, and placed cells against the corrected plan with 10% for repair), `make clock-report` (insertion and skew over every `core_clk` sink, registers and macro clock pins, at SS, TT and FF, with the clock gate inputs shown apart, and no macro clock behind a gate), `make scan-shift` (every chain flushed in Icarus on the layout netlist), `make compliance` (clock-trunk wire by layer with the pin-access bound that the plan derives, shapes within the spacing of a reserved M7 track, padding) and `make xcheck` (four-state power-up run).
 - Hand-off views for the shader core (`make handoff`, `doc/integration.rst`): the GDS with its layer map, the netlist, a LEF abstract with the reserved M7 tracks open, Liberty models of both modes at SS, TT and FF, SPEF, constraints for integration, the published pin order and the compliance report. `make handoff-check` reads each view back with a tool that uses it and holds its ports to the RTL's. Built and read back on r7's and r11's databases, and on release runs r14's and r15's final databases: 17 files each time, every view read back with its 1,647 ports as in the RTL (`HANDOFF CHECK PASS: 17 passed, 0 failed`). `make signoff` builds and checks them after the sign-off run.
-- CI (`.ci/run`): lock, design, bench, mutants and coverage sign-off, the assertion bench and its failing case, the flow through global placement (without its timing-driven rounds) with its own stops, early sign-off on the placed database, and the floorplan and scan check with its failing case. Dry runs on fresh clones with an empty home passed all 8 steps: commit 6abf724 in 21.5 minutes, commits de56b7f and e64718b in about 20 minutes, and commit e2f74f1, each confined to 6 or 7 cores beside a place-and-route run; commit defe1a0 in 10 minutes on this machine, beside the ECO stage of run r13, and commit d7bda38 in 8.7 minutes on a new machine of the same kind, beside the first stages of release run r14; commit 8f0695e (the ECO route changes) in 10.3 minutes beside two sign-off runs; commit 8e9dfec (this release's flow) in 9.7 minutes beside release run r15's detailed route; on a new machine of the same kind, commit 6f717b7 in 8.1 minutes beside run r17's first stages, commit 1c4bae3 in 8.9 minutes beside run r18's global route, commit 9beacb6 (the trunk guide cut) in 9.6 minutes beside a trunk route probe; on another new machine of the same kind, commit 3a652d3 (the redesigned bank row) beside run r21's placement, and commit decb181 in 12.6 minutes beside run r22's ECO; on another new machine of the same kind, commit 3ff0dd3 (the mended RTL and `construct_race`) in 24.4 minutes confined to 3 cores beside run r24's global route stage, commit d01359d (the ECO's parasitics and constraints order) in 24 minutes on 3 cores beside r24's ECO, commit 28f6b0c (the ECO's clock-pin slew repair) on 3 cores beside r25's ECO, commit 83b989c (release 1.2's record and pending list) in 27 minutes on 3 cores beside r25's own checks and release run, and commit 3076469 (release 1.3's ECO, record and pending list) in 24.8 minutes on 3 cores beside r26's own checks and release run.
+- CI (`.ci/run`): lock, design, bench, mutants and coverage sign-off, the assertion bench and its failing case, the flow through global placement (without its timing-driven rounds) with its own stops, early sign-off on the placed database, and the floorplan and scan check with its failing case. Dry runs on fresh clones with an empty home passed all 8 steps: commit 6abf724 in 21.5 minutes, commits de56b7f and e64718b in about 20 minutes, and commit e2f74f1, each confined to 6 or 7 cores beside a place-and-route run; commit defe1a0 in 10 minutes on this machine, beside the ECO stage of run r13, and commit d7bda38 in 8.7 minutes on a new machine of the same kind, beside the first stages of release run r14; commit 8f0695e (the ECO route changes) in 10.3 minutes beside two sign-off runs; commit 8e9dfec (this release's flow) in 9.7 minutes beside release run r15's detailed route; on a new machine of the same kind, commit 6f717b7 in 8.1 minutes beside run r17's first stages, commit 1c4bae3 in 8.9 minutes beside run r18's global route, commit 9beacb6 (the trunk guide cut) in 9.6 minutes beside a trunk route probe; on another new machine of the same kind, commit 3a652d3 (the redesigned bank row) beside run r21's placement, and commit decb181 in 12.6 minutes beside run r22's ECO; on another new machine of the same kind, commit 3ff0dd3 (the mended RTL and `construct_race`) in 24.4 minutes confined to 3 cores beside run r24's global route stage, commit d01359d (the ECO's parasitics and constraints order) in 24 minutes on 3 cores beside r24's ECO, commit 28f6b0c (the ECO's clock-pin slew repair) on 3 cores beside r25's ECO, commit 83b989c (release 1.2's record and pending list) in 27 minutes on 3 cores beside r25's own checks and release run, commit 3076469 (release 1.3's ECO, record and pending list) in 24.8 minutes on 3 cores beside r26's own checks and release run, and commit 34760f1 (the trunk ECO stage) in 24.2 minutes on 3 cores beside r27's `--record` run and the whole sign-off run inside its `make signoff`, which the kernel killed for want of memory.
 - Run r7 (`runs/r7_route.rst`): the 40-entry RTL routed to GDS, with the whole sign-off run in both modes at SS, TT and FF made on it to its end.
 - Runs r8 and r10 (`runs/r8_clock_gates.rst`, `runs/r10_htree.rst`): the clock gates on a tree of their own, and the plan's H-tree.
 - Run r11 (`runs/r11_tracker32.rst`, `runs/r11_route.rst`): the 32-entry RTL through the clock tree, the global route stage (no overflow, 1,040 hold buffers against about 4,600 in r8) and the flow's detailed route to zero violations, then the final stage, GDS, the whole sign-off run and the own checks. The clock tree meets 350 ps and 80 ps after routing at SS, TT and FF, LVS is clean, IR drop is within 2.5% on both rails, and every scan chain shifts.
@@ -99,6 +107,7 @@ Done:
 - Run r24 (`runs/r24.rst`, `runs/r24_route.png`): the mended RTL from a clean checkout of commit 611925b on 12 threads. Its first detailed route stopped on DRT-0218, since the trunk guide cut had split one clock gate branch net's guides. With the cut that keeps each net's guides joined (commit 5d99303) it was run again from the global route stage: no overflow, +0.53 ps and +6.02 ps at the end of the stage, the detailed route to zero violations in 97 minutes (38.9 GB peak), and on its extraction -23.1 ps of setup at SS and no slew or capacitance violation before the ECO. Its ECO, run again in a later session, showed the two faults of the ECO's timing that commits 8b76ead and d01359d mend; the first round at d01359d read +4.3 ps at SS on its route, and the whole sign-off run on that round's final database +4.4 ps. Compliance: 154.877 um of trunk wire off M6 and M7.
 - Release run r25 (`runs/r25_release.rst`, `runs/r25_final.png`): release 1.2, `make signoff` at commit 28f6b0c on r24's stages up to the detailed route. The ECO sized up three clock gates (one of them twice) and met clock-pin slew (55.2 ps at TT at worst), and its second round ran because one leaf net read 69.2 ps at SS after the first round's route. Hold, slew, LVS, DRC, IR drop, the clock tree, scan and the record are met, and the release run fails only on the listed setup item; setup at SS misses by 1.4 ps on 3 endpoints from `mem_req_ready`, which the ECO's own timer read as +1.7 ps, since it takes the port budgets' reference register with two corners loaded.
 - Release run r26 (`runs/r26_release.rst`, `runs/r26_final.png`): release 1.3, `make signoff` at commit 004b179 on r24's stages up to the detailed route. The ECO took the port budgets' reference registers as sign-off takes them at each corner and put 5 BUFx2 ahead of the clock pins of 7 `tracker/mem_req_addr` registers; setup at SS is met (+10.2 ps in sign-off, +10.3 ps in the ECO's last report), and with it every slack item.
+- Release run r27 (`runs/r27_release.rst`, `runs/r27_final.png`): release 1.4, `make signoff` at commit a87c400 on r24's stages up to the detailed route and r26's ECO. The trunk ECO stage lifted the 11 guides that r24's global route had left below M6 on `clknet_1_1_0_clock_gate_branch_net` and routed that net again (clean after two passes); the compliance report's trunk wire off M6 and M7 fell from 154.877 to 137.978 um, below release 1.1's 142.154 um, with that net's share from 19.0 to 2.1 um. Setup at SS +6.8 ps, hold at FF +6.0 ps, and every other sign-off figure within its limit.
 - Flow stages are redone when the content of their inputs changes (`scripts/stage_stamps.py`, below).
 
 Open:
@@ -107,7 +116,8 @@ Open:
 - The ECO's second round spent 56 minutes routing 6 added cells and 23 resized ones in r25, and 41 minutes for 3 added and 41 resized in r26, most of it in the router's first pass.
 - The ECO's useful skew does not look at sign-off's bar on port registers, whose clock must arrive within 55.6 ps of the mean: a register skewed for an input path is a port register, and a later clock moves it towards or past that bar. On r26 the skewed `tracker/mem_req_addr` registers had arrived 37 ps early and the worst port register stays at 42.6 ps at FF, but the ECO does not check it. Nor does it check the skewed registers' hold beyond what its hold repair then times.
 - The ECO reads hold at FF on a shifted reference: its minimum port delays count from the mean of early and late arrival, and the report session keeps the reference registers that its repair session chose before that round's edits. On r26 its last report read +6.0 ps where sign-off read +4.6 ps, on the input path `trav_data[322]` into `trav_in/spare_data[322]`; the 6 ps hold margin covers it.
-- Trunk layers: 154.877 um of clock trunk wire off M6 and M7 in 1,024 shapes beyond the pin-access bound on r24's and release runs r25's and r26's final databases, the same as on the flow's detailed route: 75.6 um of it on the nets of the tool's small trees below the taps and 19.0 um on the one clock gate branch net whose guides are kept whole (`runs/r24.rst`). On r23's final database 142.154 um in 1,043 shapes (r15: 214.7 um): 78 um in the trunk buffers' pin stacks (pieces longer than their layer's bound), 46 um in joins below M6 between neighbouring trunk cells (buffer to buffer, buffer to the tree's dummy loads, delay buffer to delay buffer) and 18 um in pieces that join no pin. Attempts at the cause: the trunk nets' guides below M6 cut to their pins (r18), the same cut before the ECO's routes with `core_clk` off the first M6 strap pair (r22, r23), and via stacks laid on each trunk pin before the route, which the router took as the nets' finished routes (a probe on r22's global route, `runs/r23_release.rst`). Not tried: each pin's guides below M6 shrunk to one stack place (`PROBE_POINTS` in the trunk route probe, written but not run), joins kept apart by placement, and straightening the stacks on the routed database as a scripted stage with the router's DRC check after it.
+- Trunk layers: 137.978 um of clock trunk wire off M6 and M7 in 1,017 shapes beyond the pin-access bound on release run r27's final database (r26, r25 and r24: 154.877 um; r23: 142.154 um; r15: 214.7 um): 71.1 um in the trunk pins' stacks with a piece longer than its layer's bound, 57.5 um in joins of two or three trunk pins below M6 (r23: 46 um), 6.4 um in pieces that join no pin and 2.9 um beyond a pin's reach (`runs/r27_release.rst`). Attempts at the cause: the trunk nets' guides below M6 cut to their pins (r18), the same cut before the ECO's routes with `core_clk` off the first M6 strap pair (r22, r23), via stacks laid on each trunk pin before the route, which the router took as the nets' finished routes (a probe on r22's global route, `runs/r23_release.rst`), and the trunk ECO stage, which lifts to M6 and M7 the guides that the global route left below M6 between pins (r27: 154.877 to 137.978 um). The joins are not mended: the detailed router reads each guide as the whole routing cells (0.57 um) that it touches, so no guide keeps apart two trunk pins in one routing cell or in neighbouring ones; keeping such pins apart by placement, and straightening the stacks on the routed database as a scripted stage with the router's DRC check after it, are not tried. The global route stage itself still leaves such guides below M6 and the trunk ECO lifts them after the ECO; the lift was not moved into the global route stage, since that restarts the layout from the global route.
+- The trunk ECO stage reroutes clock nets after the ECO's last timing report and has no timing report of its own, so only sign-off times its result. On r27 the rerouted clock gate branch net moved the mean clock arrival, and with it the port budgets' reference register (`at_mean_arrival`): setup at SS fell from +10.2 to +6.8 ps on the same `mem_req_ready` path, while hold at FF rose from +4.6 to +6.0 ps.
 - The detailed route of r23 took 12 passes and 96 minutes (r22: 6 and 78) with about 2,900 more buffers from the 80 um wire limit; r24's took 97 minutes on 12 threads.
 - The clock tree stage's repair (`flow/cts_post.tcl`) and the global route stage (`flow/global_route.tcl`) still read the constraints before they estimate the parasitics (the clock tree stage also before its balancing), so their port budgets count from a register chosen on pin loads alone, the fault that commit 8b76ead mended in the ECO. Read on r24's clock tree database with the placement estimate, that order gave 2,585 hold misses at FF (worst -134.8 ps) where reading the constraints after the estimate gave 2,128 (worst -110.2 ps); the global route stage then added 2,865 hold buffers. Not changed: the change restarts the layout from the clock tree.
 - Routability changes (lower placement density, the six- and seven-pin AND-OR cells out of synthesis) were tried in r12 and turned back (`runs/r12_routability.rst`); the routes of r11, r13, r14 and r15 converged without them.
@@ -123,7 +133,7 @@ Required tools: the machine's `signoff` command, which is the project's sign-off
 
 | command | what it does | time on 4 to 8 threads |
 |---|---|---|
-| `bash .ci/run` | everything CI checks | 9.4 min (commit 8e657db); 24.8 min on 3 cores beside the release run of r26 (commit 3076469, 8 of 8 passed) |
+| `bash .ci/run` | everything CI checks | 9.4 min (commit 8e657db); 24.2 min on 3 cores beside r27's sign-off runs (commit 34760f1, 8 of 8 passed) |
 | `make bench` | lock, design, bench, mutants and coverage sign-off | about 15 min |
 | `make bench-assert`, `make bench-assert-bad` | every bench run with the RTL's assertions (Verilator `--assert`), and the same on a tracker with a stale-candidate fault, which must fail | about a minute each |
 | `make synth`, `make floorplan`, `make global-place`, `make place` | the flow stages, under `build/flow` | 3.1, 1.6, 7.3 and 3.1 min (r14) |
@@ -131,8 +141,9 @@ Required tools: the machine's `signoff` command, which is the project's sign-off
 | `make grt-trial` | global route of the clock-tree database with congestion allowed: overflow by layer and timing | 25 min |
 | `make route` | own global route stage with its repairs, then the flow's detailed route | global route stage 14.0 min; detailed route and fill 69.1 min on r15, 63.3 on r14, on 8 threads to zero violations (36.3 GB peak) |
 | `make eco` | post-route repair on extracted parasitics, with its own incremental routes, and a second round when its own route leaves a miss | 113.2 min on r15: round one 72.1 (repair 4.8, two route sessions, the first stopped by DRT-1231, 64.8 at 36.4 GB peak, report 2.6), round two 41.0; 158 min on r25 and 146 min on r26 on 12 threads (r26: round one 90 with a route session stopped by DRT-1231, round two 56, its route 41 at 37.9 GB peak) |
+| `make trunk` | the trunk nets that the global route ran below M6 between pins routed again on M6 and M7, on the ECO's database | 42.4 min on r27 on 12 threads (detailed route 34.1 min, 37.4 GB peak) |
 | `make final` | fill, the final database, extraction report and GDS | 5.8 min (r15) |
-| `make signoff` | every stage, the whole sign-off run, the own checks and the views | 4 h 45 min from a clean checkout (r15, one invocation); the whole sign-off run 35.1 min with 8 jobs on r15 (56.5 min on r11, 2 h 9 min on r7 on slower machines) |
+| `make signoff` | every stage, the whole sign-off run, the own checks and the views | 4 h 45 min from a clean checkout (r15, one invocation); the whole sign-off run 35.1 min with 8 jobs on r15 (56.5 min on r11, 2 h 9 min on r7 on slower machines; on r27 it ran out of the machine's 48 GB beside a `--record` run and a CI dry run, where beside a `--record` run alone it had not on r26) |
 | `make early` | early sign-off on the placed database | 4 min |
 | `openroad -threads 8 scripts/trunk_route_probe.tcl` (with `IN_ODB`, `OUT_DIR`, `FLOW_DIR`, `PROBE_PAD`, `PROBE_GUIDES`, `PROBE_STACKS`, `PROBE_POINTS`) | diagnosis: the trunk nets alone routed in detail on a global route database, optionally with a free site beside each trunk cell, with their guides below M6 cut to the pins, with a via stack laid on each trunk pin before the route, or with each pin's guides below M6 shrunk to where such a stack would stand, for the compliance report | 9 min, 21 GB (r17) |
 | `make check-floorplan`, `make check-layout`, `make compliance` | floorplan and scan targets, SLVT share and instance count, compliance report (routed database) | under a minute each |
@@ -147,4 +158,4 @@ Required tools: the machine's `signoff` command, which is the project's sign-off
 
 `build/` is a working folder and is not committed.
 
-Each flow stage is redone when the content of its inputs changes, not their dates. `scripts/stage_stamps.py` stamps a stage once it is complete with a hash of the stage before and of its own inputs: the RTL files of `design.json` for synthesis, the settings of `flow/config.mk` from the first stage that reads them, the hooks that they name with every repository file those source, and the cell lists that the Makefile hands to the flow. Before any stage runs, the results of unchanged stages are touched in flow order and those from the first changed stage on are removed (`make stamps-status` lists them). The stamps date the results forward rather than the committed files back, because a new checkout leaves every committed file older than the current time, so the flow's own date checks pass and the working tree is left as it is. Results built before stamps existed are adopted with `make stamps-record RECORD="synth floorplan ..."`, and `make stamps-bad` checks on a copy of the inputs that touching a hook changes nothing, while changing one byte of it makes its stage and every later one stale.
+Each flow stage is redone when the content of its inputs changes, not their dates. `scripts/stage_stamps.py` stamps a stage once it is complete with a hash of the stage before and of its own inputs: the RTL files of `design.json` for synthesis, the settings of `flow/config.mk` from the first stage that reads them, the hooks that they name with every repository file those source, and the cell lists that the Makefile hands to the flow. Before any stage runs, the results of unchanged stages are touched in flow order and those from the first changed stage on are removed (`make stamps-status` lists them). The stamps date the results forward rather than the committed files back, because a new checkout leaves every committed file older than the current time, so the flow's own date checks pass and the working tree is left as it is. Results built before stamps existed are adopted with `make stamps-record RECORD="synth floorplan ..."`, and `make stamps-bad` checks on a copy of the inputs that touching a hook changes nothing, while changing one byte of it makes its stage and every later one stale. The ECO and trunk ECO stages each write `5_route.odb` again and keep the database that they started from (`5_route_pre_eco.odb`, `5_route_pre_trunk.odb`); when such a stage is stale and the route is not, the copy of the earliest stale one is put back as `5_route.odb`, which the self-test also checks for a change to either stage's script.

@@ -90,7 +90,7 @@ Done:
 - The trunk ECO stage (`flow/trunk_eco.tcl`, `make trunk`, between the ECO and the final stage, since commit a87c400): each guide of a trunk net below M6 that holds no pin, or reaches past the cut to its pins (the guides that the global route stage keeps whole because their cut would split the net, and those it leaves since they hold no pin), gives way to an M6 and an M7 guide over the same box, with only its cut to the pins kept below M6, and the stage stops if any trunk net's guides fall apart; the nets whose guides change lose their wires and are routed again in detail with every other wire in place (on DRT-1231 as in the ECO), then antenna repair and fill. The ECO stage's database is kept as `5_route_pre_trunk.odb`. On r26's ECO database it lifted 11 guides of `clknet_1_1_0_clock_gate_branch_net` and took the trunk wire off M6 and M7 from 154.877 to 137.978 um (run r27).
 - The project's own checks, each seen to fail on its bad input (the `-bad` targets, together `make checks-bad`): `make check-floorplan` (floorplan and scan targets), `make check-layout` (SLVT share, and placed cells against the corrected plan with 10% for repair), `make clock-report` (insertion and skew over every `core_clk` sink, registers and macro clock pins, at SS, TT and FF, with the clock gate inputs shown apart, and no macro clock behind a gate), `make scan-shift` (every chain flushed in Icarus on the layout netlist), `make compliance` (clock-trunk wire by layer with the pin-access bound that the plan derives, shapes within the spacing of a reserved M7 track, padding) and `make xcheck` (four-state power-up run).
 - Hand-off views for the shader core (`make handoff`, `doc/integration.rst`): the GDS with its layer map, the netlist, a LEF abstract with the reserved M7 tracks open, Liberty models of both modes at SS, TT and FF, SPEF, constraints for integration, the published pin order and the compliance report. `make handoff-check` reads each view back with a tool that uses it and holds its ports to the RTL's. Built and read back on r7's and r11's databases, and on release runs r14's and r15's final databases: 17 files each time, every view read back with its 1,647 ports as in the RTL (`HANDOFF CHECK PASS: 17 passed, 0 failed`). `make signoff` builds and checks them after the sign-off run.
-- CI (`.ci/run`): lock, design, bench, mutants and coverage sign-off, the assertion bench and its failing case, the flow through global placement (without its timing-driven rounds) with its own stops, early sign-off on the placed database, and the floorplan and scan check with its failing case. Dry runs on fresh clones with an empty home passed all 8 steps: commit 6abf724 in 21.5 minutes, commits de56b7f and e64718b in about 20 minutes, and commit e2f74f1, each confined to 6 or 7 cores beside a place-and-route run; commit defe1a0 in 10 minutes on this machine, beside the ECO stage of run r13, and commit d7bda38 in 8.7 minutes on a new machine of the same kind, beside the first stages of release run r14; commit 8f0695e (the ECO route changes) in 10.3 minutes beside two sign-off runs; commit 8e9dfec (this release's flow) in 9.7 minutes beside release run r15's detailed route; on a new machine of the same kind, commit 6f717b7 in 8.1 minutes beside run r17's first stages, commit 1c4bae3 in 8.9 minutes beside run r18's global route, commit 9beacb6 (the trunk guide cut) in 9.6 minutes beside a trunk route probe; on another new machine of the same kind, commit 3a652d3 (the redesigned bank row) beside run r21's placement, and commit decb181 in 12.6 minutes beside run r22's ECO; on another new machine of the same kind, commit 3ff0dd3 (the mended RTL and `construct_race`) in 24.4 minutes confined to 3 cores beside run r24's global route stage, commit d01359d (the ECO's parasitics and constraints order) in 24 minutes on 3 cores beside r24's ECO, commit 28f6b0c (the ECO's clock-pin slew repair) on 3 cores beside r25's ECO, commit 83b989c (release 1.2's record and pending list) in 27 minutes on 3 cores beside r25's own checks and release run, commit 3076469 (release 1.3's ECO, record and pending list) in 24.8 minutes on 3 cores beside r26's own checks and release run, and commit 34760f1 (the trunk ECO stage) in 24.2 minutes on 3 cores beside r27's `--record` run and the whole sign-off run inside its `make signoff`, which the kernel killed for want of memory.
+- CI (`.ci/run`): lock, design, bench, mutants and coverage sign-off, the assertion bench and its failing case, the flow through global placement (without its timing-driven rounds) with its own stops, early sign-off on the placed database, and the floorplan and scan check with its failing case. Dry runs on fresh clones with an empty home passed all 8 steps: commit 6abf724 in 21.5 minutes, commits de56b7f and e64718b in about 20 minutes, and commit e2f74f1, each confined to 6 or 7 cores beside a place-and-route run; commit defe1a0 in 10 minutes on this machine, beside the ECO stage of run r13, and commit d7bda38 in 8.7 minutes on a new machine of the same kind, beside the first stages of release run r14; commit 8f0695e (the ECO route changes) in 10.3 minutes beside two sign-off runs; commit 8e9dfec (this release's flow) in 9.7 minutes beside release run r15's detailed route; on a new machine of the same kind, commit 6f717b7 in 8.1 minutes beside run r17's first stages, commit 1c4bae3 in 8.9 minutes beside run r18's global route, commit 9beacb6 (the trunk guide cut) in 9.6 minutes beside a trunk route probe; on another new machine of the same kind, commit 3a652d3 (the redesigned bank row) beside run r21's placement, and commit decb181 in 12.6 minutes beside run r22's ECO; on another new machine of the same kind, commit 3ff0dd3 (the mended RTL and `construct_race`) in 24.4 minutes confined to 3 cores beside run r24's global route stage, commit d01359d (the ECO's parasitics and constraints order) in 24 minutes on 3 cores beside r24's ECO, commit 28f6b0c (the ECO's clock-pin slew repair) on 3 cores beside r25's ECO, commit 83b989c (release 1.2's record and pending list) in 27 minutes on 3 cores beside r25's own checks and release run, commit 3076469 (release 1.3's ECO, record and pending list) in 24.8 minutes on 3 cores beside r26's own checks and release run, and commit 34760f1 (the trunk ECO stage) in 24.2 minutes on 3 cores beside r27's `--record` run and the whole sign-off run inside its `make signoff`, which the kernel killed for want of memory, and commit 04e2ee6 (release 1.4's documents) in 15.6 minutes on the machine after the runs had ended.
 - Run r7 (`runs/r7_route.rst`): the 40-entry RTL routed to GDS, with the whole sign-off run in both modes at SS, TT and FF made on it to its end.
 - Runs r8 and r10 (`runs/r8_clock_gates.rst`, `runs/r10_htree.rst`): the clock gates on a tree of their own, and the plan's H-tree.
 - Run r11 (`runs/r11_tracker32.rst`, `runs/r11_route.rst`): the 32-entry RTL through the clock tree, the global route stage (no overflow, 1,040 hold buffers against about 4,600 in r8) and the flow's detailed route to zero violations, then the final stage, GDS, the whole sign-off run and the own checks. The clock tree meets 350 ps and 80 ps after routing at SS, TT and FF, LVS is clean, IR drop is within 2.5% on both rails, and every scan chain shifts.
@@ -133,7 +133,7 @@ Required tools: the machine's `signoff` command, which is the project's sign-off
 
 | command | what it does | time on 4 to 8 threads |
 |---|---|---|
-| `bash .ci/run` | everything CI checks | 9.4 min (commit 8e657db); 24.2 min on 3 cores beside r27's sign-off runs (commit 34760f1, 8 of 8 passed) |
+| `bash .ci/run` | everything CI checks | 9.4 min (commit 8e657db); 24.2 min on 3 cores beside r27's sign-off runs (commit 34760f1, 8 of 8 passed); 15.6 min alone on the machine (commit 04e2ee6, 8 of 8 passed) |
 | `make bench` | lock, design, bench, mutants and coverage sign-off | about 15 min |
 | `make bench-assert`, `make bench-assert-bad` | every bench run with the RTL's assertions (Verilator `--assert`), and the same on a tracker with a stale-candidate fault, which must fail | about a minute each |
 | `make synth`, `make floorplan`, `make global-place`, `make place` | the flow stages, under `build/flow` | 3.1, 1.6, 7.3 and 3.1 min (r14) |
